@@ -1,0 +1,41 @@
+// ---------------------------------------------------------------------------
+// cdeq_sram_32x46.sv: 32x46 single-port SRAM with BIST port
+// ---------------------------------------------------------------------------
+module cdeq_sram_32x46 (
+  input  logic        clk,
+  input  logic        bist_mode,
+
+  // functional port
+  input  logic        ce,
+  input  logic        we,
+  input  logic [4:0]  addr,
+  input  logic [45:0] wdata,
+  output logic [45:0] rdata,
+
+  // BIST port
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [4:0]  bist_addr,
+  input  logic [45:0] bist_wdata
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [4:0]  macro_addr;
+  logic [45:0] macro_wdata;
+
+  assign macro_ce    = bist_mode ? bist_ce    : ce;
+  assign macro_we    = bist_mode ? bist_we    : we;
+  assign macro_addr  = bist_mode ? bist_addr  : addr;
+  assign macro_wdata = bist_mode ? bist_wdata : wdata;
+
+  fakeram_32x46 u_macro (
+    .clk    (clk),
+    .ce_in  (macro_ce),
+    .we_in  (macro_we),
+    .addr_in(macro_addr),
+    .wd_in  (macro_wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
