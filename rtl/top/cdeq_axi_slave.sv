@@ -28,7 +28,7 @@ module cdeq_axi_slave
   output logic [1:0]  s_axi_rresp,
 
   // core access handshake
-  input  logic        core_in_reset,
+  input  logic        core_rst_n,
   output logic        axi_in_reset,
   output logic        core_req,
   output logic        core_write,
@@ -50,9 +50,9 @@ module cdeq_axi_slave
   logic        prefer_write;
   logic [31:0] scratch;
 
-  // each domain's reset as a register of this domain
+  // each domain's reset port as a register of this domain
   always_ff @(posedge axi_aclk) begin
-    core_reset_seen <= core_in_reset;
+    core_reset_seen <= !core_rst_n;
     axi_in_reset    <= !axi_aresetn;
   end
 

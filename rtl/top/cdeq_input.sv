@@ -114,8 +114,10 @@ module cdeq_input
   logic accept;
   logic frame_end;
 
+  // An idle input after a parity-1 frame is already at a pair boundary, so the
+  // stop does not wait for a valid cycle.
   assign start     = !running && seg_start && run && bank_valid && !busy;
-  assign stop      = running && port_valid && pair_open && !run;
+  assign stop      = running && pair_open && !run;
   assign accept    = start || (running && port_valid && !stop);
   assign frame_end = accept && !frame_open && position == 6'd63;
 

@@ -96,8 +96,9 @@ module cdeq_regs
 
   // The request is read straight from the AXI register, which an AXI reset
   // clears on the same edge, so a request left from an aborted access never
-  // starts. After a core reset the AXI side drops such a request before this
-  // block's reset stage releases, because it sees core_in_reset until then.
+  // starts. A core reset leaves the block in HOLD, so that it takes no request
+  // until req has fallen, because after a short core reset the AXI side may
+  // still hold the request of an access that it ends with SLVERR.
   assign start = state == IDLE && req && !ack;
 
   // access capture
@@ -241,7 +242,7 @@ module cdeq_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state         <= IDLE;
+      state         <= HOLD;
       ack           <= 1'b0;
       ack_error     <= 1'b0;
       abandon       <= 1'b0;

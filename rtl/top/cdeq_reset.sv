@@ -6,8 +6,7 @@ module cdeq_reset #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  output logic [STAGES-1:0] stage_rst_n,
-  output logic              core_in_reset
+  output logic [STAGES-1:0] stage_rst_n
 );
 
   // Stage 0 is the port register. Stage k travels beside data that has been
@@ -15,11 +14,6 @@ module cdeq_reset #(
   // when the first sample that follows the reset reaches it.
   always_ff @(posedge clk) begin
     stage_rst_n <= {stage_rst_n[STAGES-2:0], rst_n};
-  end
-
-  // Span seen by the AXI side: from the port until the last stage releases
-  always_ff @(posedge clk) begin
-    core_in_reset <= !rst_n || !(&stage_rst_n);
   end
 
 endmodule

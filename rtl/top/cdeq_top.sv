@@ -58,18 +58,16 @@ module cdeq_top
   // Reset pipeline
   // ---------------------------------------------------------------------------
   // The distributor's mouth registers sit at stage 4, so the partitions, the
-  // hub and the register blocks take that stage.
+  // hub, the merger, the copy engine and the profile store take that stage.
   logic [4:0] stage_rst_n;
-  logic       core_in_reset;
   logic       part_rst_n;
 
   cdeq_reset #(
     .STAGES (5)
   ) u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .stage_rst_n   (stage_rst_n),
-    .core_in_reset (core_in_reset)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .stage_rst_n (stage_rst_n)
   );
 
   assign part_rst_n = stage_rst_n[4];
@@ -280,7 +278,7 @@ module cdeq_top
     .s_axi_rready  (s_axi_rready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
-    .core_in_reset (core_in_reset),
+    .core_rst_n    (rst_n),
     .axi_in_reset  (axi_in_reset),
     .core_req      (core_req),
     .core_write    (core_write),
@@ -331,9 +329,11 @@ module cdeq_top
   logic [3:0][PART_SRAMS-1:0]            cfg_bist_fail;
   logic [3:0]                            cfg_bank_used;
 
+  // The register block takes the port stage, so that it serves a core access
+  // that the AXI slave takes in its first cycle after the reset.
   cdeq_regs u_regs (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (stage_rst_n[0]),
     .axi_in_reset     (axi_in_reset),
     .scan_en          (scan_en),
     .req              (core_req),
