@@ -8,6 +8,7 @@
     "rtl/common/cdeq_rf_64x64.sv",
     "rtl/common/cdeq_sram_32x46.sv",
     "rtl/part/cdeq_analysis.sv",
+    "rtl/part/cdeq_booth_pair.sv",
     "rtl/part/cdeq_cmul.sv",
     "rtl/part/cdeq_equalizer.sv",
     "rtl/part/cdeq_fft_fwd.sv",

@@ -9,6 +9,7 @@
     "rtl/common/cdeq_sram_256x32.sv",
     "rtl/common/cdeq_sram_32x46.sv",
     "rtl/part/cdeq_analysis.sv",
+    "rtl/part/cdeq_booth_pair.sv",
     "rtl/part/cdeq_cmul.sv",
     "rtl/part/cdeq_equalizer.sv",
     "rtl/part/cdeq_fft_fwd.sv",
