@@ -26,6 +26,20 @@ ACC_WIDTH = 16
 COEF_WIDTH = 11
 TWIDDLE_FRAC = 12
 
+
+
+def package_width():
+    """TRANSFORM_WIDTH as the RTL package sets it."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "cdeq_pkg.sv")
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if words[:3] == ["localparam", "int", "TRANSFORM_WIDTH"]:
+            return int(words[4])
+    raise RuntimeError("TRANSFORM_WIDTH not found in " + path)
+
+
+PACKAGE_WIDTH = package_width()
+
 STAGES = ("input", "analysis", "fft_fwd", "twiddle_fwd", "hub_fwd", "equalizer",
           "hub_inv", "twiddle_inv", "fft_inv", "synthesis")
 
@@ -104,9 +118,10 @@ def from_complex(z):
 # Arithmetic: fixed point (rnd, sat, integer twiddles) or float
 # ---------------------------------------------------------------------------
 class Arithmetic:
-    def __init__(self, width=14, fixed=True, analysis_shift=None, fwd_fft_shift=None,
+    def __init__(self, width=None, fixed=True, analysis_shift=None, fwd_fft_shift=None,
                  fwd_hub_shift=2, tap_shift=COEF_WIDTH - 1, inv_hub_shift=0,
                  inv_fft_shift=None, synth_shift=None, out_shift=ACC_WIDTH - OUT_WIDTH):
+        width = PACKAGE_WIDTH if width is None else width
         if not 12 <= width <= 16:
             raise ValueError("TRANSFORM_WIDTH must be 12..16")
         self.width = width
@@ -708,7 +723,7 @@ def main(argv):
     dump_parser.add_argument("--frame", type=int, default=9, help="accepted frame index")
     dump_parser.add_argument("--part", type=int, default=0)
     dump_parser.add_argument("--stage", default="all", choices=("all",) + STAGES)
-    dump_parser.add_argument("--width", type=int, default=14)
+    dump_parser.add_argument("--width", type=int, default=PACKAGE_WIDTH)
     dump_parser.add_argument("--swap-pair", type=int, default=None,
                              help="switch case: first pair with the new profile")
     args = parser.parse_args(argv)

@@ -183,19 +183,19 @@ def study(seed, quick=False):
         print(text, flush=True)
 
     largest = largest_dispersion(symbols)
-    profiles = choose_profiles(largest)
+    profiles = list(cm.PROFILE_DISPERSION_PS_NM)
+    package_width = cm.PACKAGE_WIDTH
     emit("CD profiles (1550 nm, 68 GSa/s carrier sampling, subchannel spacing %.1f MHz)"
          % (cm.CARRIER_RATE / cm.SUBCHANNELS / 1e6))
     emit("  %-8s %12s" % ("profile", "ps/nm"))
     for index, value in enumerate(profiles):
         emit("  %-8d %12d" % (index, value))
-    emit("  profile 3 is the largest multiple of %d ps/nm with an error below %.0f dB"
-         % (SEARCH_STEP_PS_NM, LIMIT_DB))
-    emit("  (per-frame float and fixed point at W = 14)")
+    emit("  largest multiple of %d ps/nm with an error below %.0f dB in float and at W = 14: %d"
+         % (SEARCH_STEP_PS_NM, LIMIT_DB, largest))
     emit()
 
     # (a) unit taps
-    x_unit, scale = dispersed_workload(symbols, largest)
+    x_unit, scale = dispersed_workload(symbols, profiles[3])
     frames = len(x_unit) // cm.FRAME
     reference = delayed_reference(x_unit, frames)
     emit("(a) Reconstruction error with unit taps, dispersed 16QAM at full scale")
@@ -219,15 +219,15 @@ def study(seed, quick=False):
     # (b) against the ideal compensator
     emit("(b) Error against an ideal frequency-domain CD compensator, dB")
     emit("  %-8s %8s %12s %12s %12s %12s" % ("profile", "ps/nm", "per-frame", "frame pair",
-                                             "fixed W=14", "proposed"))
+                                             "fixed W=%d" % package_width, "fixed W=14"))
     for index, value in enumerate(profiles):
         dispersed = cm.apply_fiber(symbols, value)
         x, _ = dispersed_workload(symbols, value)
         emit("  %-8d %8d %12.1f %12.1f %12.1f %12.1f" % (
             index, value, compensation_error(dispersed, value, "frame"),
             compensation_error(dispersed, value, "pair"),
-            compensation_error_fixed(x, value, 14),
-            compensation_error_fixed(x, value, 14, PROPOSED_SHIFTS)))
+            compensation_error_fixed(x, value, package_width),
+            compensation_error_fixed(x, value, 14)))
     emit()
 
     # (c) aliasing

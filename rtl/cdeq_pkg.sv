@@ -4,7 +4,7 @@
 package cdeq_pkg;
 
   // widths
-  localparam int TRANSFORM_WIDTH = 14;
+  localparam int TRANSFORM_WIDTH = 12;
   localparam int W               = TRANSFORM_WIDTH;
   localparam int SAMPLE_WIDTH    = 10;
   localparam int OUT_WIDTH       = 12;
