@@ -1,0 +1,112 @@
+# ---------------------------------------------------------------------------
+# cts.tcl: clock tree, hold repair and propagated timing of one level
+# ---------------------------------------------------------------------------
+source flow/setup.tcl
+source flow/reports.tcl
+read_db $build_dir/place.odb
+read_constraints
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Hold strips released
+# ---------------------------------------------------------------------------
+# In the partition only the notch keeps its blockage; the strips beside the
+# memories' pin edges now take the hold buffers.
+if {$level eq "part"} {
+    set die_half [expr {[[$block getDieArea] xMax] / 2}]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSystemReserved] && !([$box xMin] == $die_half && [$box yMin] == $die_half)} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Memory clock pins on the register tree
+# ---------------------------------------------------------------------------
+# The tree builder would put the memories on a macro tree of their own, which
+# clocks them well before their flops; they come off the clock before the
+# tree and go onto the leaf net of their nearest flop after it.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "cdeq_part"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+            lappend memory_clocks $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+# M5 carries the trunks: the platform's average clock wire is twice as
+# resistive and overstates the insertion delay.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable
+
+proc ungated {net} {
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+foreach iterm $memory_clocks {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest  ""
+    set distance 1e18
+    foreach flop [$block getInsts] {
+        if {![string match SDFH* [[$flop getMaster] getName]] || ![ungated [[$flop findITerm CLK] getNet]]} {
+            continue
+        }
+        lassign [$flop getLocation] fx fy
+        set d [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest  $flop
+        }
+    }
+    $iterm connect [[$nearest findITerm CLK] getNet]
+}
+
+# Port budgets now count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+set_dont_use $dont_use_cells
+repair_clock_nets
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts $build_dir/reports
+report_clock_skew > $build_dir/reports/cts_skew.txt
+write_db $build_dir/cts.odb

@@ -1,0 +1,151 @@
+# ---------------------------------------------------------------------------
+# flow.mk: synthesis and layout of the partition and the top
+# ---------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 4
+WIDTH     ?=
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+
+KIT_LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLOW_LIBRARY := build/flow/lib
+LIBRARY_DONE := $(FLOW_LIBRARY)/.done
+ABC_DELAY_PS := $(shell sed -n 's/^set abc_delay_ps *//p' flow/settings.tcl)
+
+PART_RTL := rtl/cdeq_pkg.sv $(wildcard rtl/common/*.sv rtl/part/*.sv)
+TOP_RTL  := $(PART_RTL) $(wildcard rtl/top/*.sv)
+
+OPENROAD_RUN = THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_init -exit
+
+.PHONY: part-synth part-floorplan part-pdn part-place part-early widths \
+        top-synth top-floorplan top-pdn top-place top-early check-floorplan check-floorplan-fault \
+        part-picture top-picture part-views part-cts part-route
+
+# ---------------------------------------------------------------------------
+# Plain-text Liberty for ABC
+# ---------------------------------------------------------------------------
+$(LIBRARY_DONE):
+	mkdir -p $(FLOW_LIBRARY)
+	for lib in $(KIT_LIBRARY)/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib*; do \
+	    name=$$(basename $$lib .gz); \
+	    case $$lib in *.gz) gunzip -c $$lib > $(FLOW_LIBRARY)/$$name ;; *) cp $$lib $(FLOW_LIBRARY)/$$name ;; esac; \
+	done
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# synthesize LEVEL, DIRECTORY, WIDTH: the package is copied, with the width
+# set when one is given, and the committed one otherwise
+define synthesize
+	mkdir -p $(2)
+	$(if $(3),sed -E 's/(localparam int TRANSFORM_WIDTH *= *)[0-9]+/\1$(3)/',cat) rtl/cdeq_pkg.sv > $(2)/cdeq_pkg.sv
+	LEVEL=$(1) OUT_DIR=$(2) PACKAGE=$(2)/cdeq_pkg.sv ABC_DELAY_PS=$(ABC_DELAY_PS) \
+	    $(YOSYS) -c flow/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	$(PYTHON) scripts/cell_count.py $(2)/synth.v | tee $(2)/cells.txt
+endef
+
+build/part/synth.v: $(PART_RTL) flow/synth.tcl flow/libraries.tcl flow/settings.tcl $(LIBRARY_DONE)
+	$(call synthesize,part,build/part,$(WIDTH))
+
+build/part/w%/synth.v: $(PART_RTL) flow/synth.tcl flow/libraries.tcl flow/settings.tcl $(LIBRARY_DONE)
+	$(call synthesize,part,build/part/w$*,$*)
+
+build/top/synth.v: $(TOP_RTL) flow/synth.tcl flow/libraries.tcl flow/settings.tcl $(LIBRARY_DONE)
+	$(call synthesize,top,build/top,$(WIDTH))
+
+build/top/w%/synth.v: $(TOP_RTL) flow/synth.tcl flow/libraries.tcl flow/settings.tcl $(LIBRARY_DONE)
+	$(call synthesize,top,build/top/w$*,$*)
+
+part-synth: build/part/synth.v
+top-synth: build/top/synth.v
+widths: build/part/w12/synth.v build/part/w14/synth.v build/part/w16/synth.v \
+        build/top/w12/synth.v build/top/w14/synth.v build/top/w16/synth.v
+
+# ---------------------------------------------------------------------------
+# Partition layout
+# ---------------------------------------------------------------------------
+PART_SETUP := flow/setup.tcl flow/libraries.tcl flow/settings.tcl constraints/cdeq_part.func.sdc constraints/cdeq_part.ports.sdc
+
+build/part/floorplan.odb: build/part/synth.v flow/part_floorplan.tcl $(PART_SETUP)
+	LEVEL=part $(OPENROAD_RUN) flow/part_floorplan.tcl > build/part/floorplan.log 2>&1 || (tail -20 build/part/floorplan.log; exit 1)
+
+build/part/pdn.odb: build/part/floorplan.odb flow/part_pdn.tcl $(PART_SETUP)
+	LEVEL=part $(OPENROAD_RUN) flow/part_pdn.tcl > build/part/pdn.log 2>&1 || (tail -20 build/part/pdn.log; exit 1)
+
+build/part/place.odb: build/part/pdn.odb flow/place.tcl flow/scan.tcl flow/reports.tcl $(PART_SETUP)
+	LEVEL=part $(OPENROAD_RUN) flow/place.tcl > build/part/place.log 2>&1 || (tail -20 build/part/place.log; exit 1)
+
+build/part/cts.odb: build/part/place.odb flow/cts.tcl flow/reports.tcl $(PART_SETUP)
+	LEVEL=part CORNERS="SS FF" $(OPENROAD_RUN) flow/cts.tcl > build/part/cts.log 2>&1 || (tail -20 build/part/cts.log; exit 1)
+
+build/part/route.odb: build/part/cts.odb flow/route.tcl flow/reports.tcl $(PART_SETUP)
+	LEVEL=part $(OPENROAD_RUN) flow/route.tcl > build/part/route.log 2>&1 || (tail -20 build/part/route.log; exit 1)
+
+part-floorplan: build/part/floorplan.odb
+part-pdn: build/part/pdn.odb
+part-place: build/part/place.odb
+part-cts: build/part/cts.odb
+part-route: build/part/route.odb
+
+# ---------------------------------------------------------------------------
+# Top layout
+# ---------------------------------------------------------------------------
+TOP_SETUP := flow/setup.tcl flow/libraries.tcl flow/settings.tcl constraints/cdeq_top.func.sdc constraints/cdeq_top.ports.sdc
+
+build/part/cdeq_part.lef: build/part/cts.odb flow/part_abstract.tcl $(PART_SETUP)
+	LEVEL=part $(OPENROAD_RUN) flow/part_abstract.tcl > build/part/abstract.log 2>&1 || (tail -20 build/part/abstract.log; exit 1)
+
+build/part/cdeq_part_%.lib: build/part/cts.odb flow/part_views.tcl $(PART_SETUP)
+	LEVEL=part CORNER=$* $(OPENROAD_RUN) flow/part_views.tcl > build/part/views_$*.log 2>&1 || (tail -20 build/part/views_$*.log; exit 1)
+
+part-views: build/part/cdeq_part.lef build/part/cdeq_part_SS.lib build/part/cdeq_part_TT.lib build/part/cdeq_part_FF.lib
+
+build/top/floorplan.odb: build/top/synth.v build/part/cdeq_part.lef build/part/cdeq_part_SS.lib flow/top_floorplan.tcl $(TOP_SETUP)
+	LEVEL=top $(OPENROAD_RUN) flow/top_floorplan.tcl > build/top/floorplan.log 2>&1 || (tail -20 build/top/floorplan.log; exit 1)
+
+build/top/pdn.odb: build/top/floorplan.odb flow/top_pdn.tcl flow/bumps.csv $(TOP_SETUP)
+	LEVEL=top $(OPENROAD_RUN) flow/top_pdn.tcl > build/top/pdn.log 2>&1 || (tail -20 build/top/pdn.log; exit 1)
+
+build/top/place.odb: build/top/pdn.odb flow/place.tcl flow/scan.tcl flow/reports.tcl $(TOP_SETUP)
+	LEVEL=top $(OPENROAD_RUN) flow/place.tcl > build/top/place.log 2>&1 || (tail -20 build/top/place.log; exit 1)
+
+top-floorplan: build/top/floorplan.odb
+top-pdn: build/top/pdn.odb
+top-place: build/top/place.odb
+
+flow/bumps.csv: flow/bumps.py flow/settings.tcl
+	$(PYTHON) flow/bumps.py > $@
+
+# ---------------------------------------------------------------------------
+# Pictures for the run records
+# ---------------------------------------------------------------------------
+PYTHON_EXE ?= python3
+
+runs/%_place.png: build/%/place.odb flow/picture.tcl flow/picture.py
+	DB=$< BOXES=build/$*/place_boxes.txt $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py build/$*/place_boxes.txt $@
+
+part-picture: runs/part_place.png
+top-picture: runs/top_place.png
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+# The floorplan check runs on the placed database, and must fail on a copy
+# with a turned memory and a stray pin.
+check-floorplan: build/part/place.odb build/top/place.odb
+	LEVEL=part DB=build/part/place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=top DB=build/top/place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-fault: build/part/place.odb
+	LEVEL=part $(OPENROAD) -no_init -exit tests/cases/floorplan_fault.tcl > build/flow/floorplan_fault.log 2>&1
+	! LEVEL=part DB=build/flow/floorplan_fault.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+part-early: build/part/place.odb
+	$(SIGNOFF) run signoff/cdeq_part.toml --early build/part/place.odb --out build/flow/early_part -j $(THREADS)
+
+top-early: build/top/place.odb
+	$(SIGNOFF) run signoff/cdeq_top.toml --early build/top/place.odb --out build/flow/early_top -j $(THREADS)

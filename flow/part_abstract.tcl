@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# part_abstract.tcl: partition abstract for the top, one LEF for all copies
+# ---------------------------------------------------------------------------
+source flow/setup.tcl
+read_db $build_dir/[expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "cts"}].odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set side  [expr {double([$die xMax]) / $dbu}]
+set half  [expr {$side / 2.0}]
+
+proc rect {x1 y1 x2 y2} {
+    return [format "        RECT %.3f %.3f %.3f %.3f ;" $x1 $y1 $x2 $y2]
+}
+
+set lef [open $build_dir/cdeq_part.lef w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\nUNITS\n    DATABASE MICRONS $dbu ;\nEND UNITS\n"
+puts $lef "MACRO cdeq_part\n    CLASS BLOCK ;\n    ORIGIN 0 0 ;\n    FOREIGN cdeq_part 0 0 ;"
+puts $lef [format "    SIZE %.3f BY %.3f ;\n    SYMMETRY X Y ;" $side $side]
+
+# ---------------------------------------------------------------------------
+# Pins, signal and supply
+# ---------------------------------------------------------------------------
+foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
+    set term      [$block findBTerm $bterm]
+    set direction [string map {INOUT INOUT INPUT INPUT OUTPUT OUTPUT} [$term getIoType]]
+    set use       [string map {POWER POWER GROUND GROUND SIGNAL SIGNAL CLOCK CLOCK} [$term getSigType]]
+    if {$bterm eq "clk"} {
+        set use CLOCK
+    }
+    puts $lef "    PIN $bterm\n        DIRECTION $direction ;\n        USE $use ;"
+    if {$use eq "POWER" || $use eq "GROUND"} {
+        puts $lef "        SHAPE ABUTMENT ;"
+    }
+    puts $lef "        PORT"
+    foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+            puts $lef "        LAYER [[$box getTechLayer] getName] ;"
+            puts $lef [rect [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+    }
+    puts $lef "        END\n    END $bterm"
+}
+
+# ---------------------------------------------------------------------------
+# Obstructions: the L on every layer the partition uses
+# ---------------------------------------------------------------------------
+# The pin layers leave the pin depth free along their notch edge, so that the
+# top reaches the pins from the notch. OVERLAP comes last: a reader without
+# that layer in its technology LEF drops it with a warning and keeps the rest.
+set pin_depth 0.192
+puts $lef "    OBS"
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    set vertical_edge   $half
+    set horizontal_edge $half
+    if {$layer eq "M4"} {
+        set vertical_edge [expr {$half - $pin_depth}]
+    }
+    if {$layer eq "M5"} {
+        set horizontal_edge [expr {$half - $pin_depth}]
+    }
+    puts $lef "        LAYER $layer ;"
+    puts $lef [rect 0 0 $side $horizontal_edge]
+    puts $lef [rect 0 $horizontal_edge $vertical_edge $side]
+}
+puts $lef "        LAYER OVERLAP ;"
+puts $lef [rect 0 0 $side $half]
+puts $lef [rect 0 $half $half $side]
+puts $lef "    END\nEND cdeq_part\n\nEND LIBRARY"
+close $lef

@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# setup.tcl: views, parasitics and threads for every OpenROAD stage
+# ---------------------------------------------------------------------------
+source flow/libraries.tcl
+source flow/settings.tcl
+
+set level     $::env(LEVEL)
+set build_dir build/$level
+set_thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------------------
+# Physical views
+# ---------------------------------------------------------------------------
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+if {$level eq "part"} {
+    set macro_names $partition_macros
+} else {
+    set macro_names $top_macros
+}
+foreach lef [macro_views $macro_names lef] {
+    read_lef $lef
+}
+if {$level eq "top"} {
+    read_lef build/part/cdeq_part.lef
+}
+
+# ---------------------------------------------------------------------------
+# Timing views, at the slow corner unless CORNER names another
+# ---------------------------------------------------------------------------
+set corner SS
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    set corner $::env(CORNER)
+}
+source $platform_dir/liberty_suppressions.tcl
+
+# The clock tree and routing stages repair hold at the fast corner too, so
+# they load both corners (CORNERS = SS FF); the memories have one view.
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    define_corners {*}$::env(CORNERS)
+    foreach name $::env(CORNERS) {
+        foreach lib [concat $cell_libs($name) [macro_views $macro_names lib]] {
+            read_liberty -corner $name $lib
+        }
+        if {$level eq "top" && [file exists build/part/cdeq_part_$name.lib]} {
+            read_liberty -corner $name build/part/cdeq_part_$name.lib
+        }
+    }
+} else {
+    foreach lib $cell_libs($corner) {
+        read_liberty $lib
+    }
+    foreach lib [macro_views $macro_names lib] {
+        read_liberty $lib
+    }
+    if {$level eq "top" && [file exists build/part/cdeq_part_$corner.lib]} {
+        read_liberty build/part/cdeq_part_$corner.lib
+    }
+}
+
+proc read_constraints {} {
+    global level platform_dir
+    source $platform_dir/setRC.tcl
+    read_sdc constraints/cdeq_$level.func.sdc
+    read_sdc constraints/cdeq_$level.ports.sdc
+    # The flow leaves the scan enable and test mode free, so that repair also
+    # sees the shift paths that the sign-off modes hold apart.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    # scan_en only switches under the 10 ns shift clock, where sign-off times
+    # it; at the core clock its fanout to every flop would draw a tree of
+    # buffers that no mode needs.
+    set_false_path -setup -from [get_ports scan_en]
+}

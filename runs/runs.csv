@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# runs.csv: layout runs of both levels, one row a run
+# ---------------------------------------------------------------------------
+run,level,stage,width,std_cells,area_um2,side_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
+part-synth-w12,part,synthesis,12,49141,8015,,,,,,,,synth_01
+part-synth-w14,part,synthesis,14,55637,8893,,,,,,,,synth_01
+part-synth-w16,part,synthesis,16,61552,9729,,,,,,,,synth_01
+top-synth-w12,top,synthesis,12,9845,2777,,,,,,,,synth_01
+top-synth-w14,top,synthesis,14,10422,2856,,,,,,,,synth_01
+top-synth-w16,top,synthesis,16,11011,2936,,,,,,,,synth_01
+part-place-01,part,placement,14,58944,9903,164.16,49.0,-41.2,-260.0,22.6,0,,part_place_01
+part-place-02,part,placement,14,56391,9724,157.68,52.1,-34.9,-241.7,35.9,0,,part_place_02
+top-place-01,top,placement,14,10468,,251.64,,-272.8,-273.3,40.5,,,top_place_01
+part-cts-01,part,clock tree,14,61278,10241,157.68,54.9,-4.9,-53.2,-74.3,,,part_cts_01
+top-place-02,top,placement,14,,,325.08,,-4832.6,-2239374.2,-4831.6,8268,,top_place_02
+top-place-03,top,placement,14,11442,,325.08,,-36.9,-93.6,40.7,10623,,top_place_02
+top-place-04,top,placement,14,11318,,325.08,,1.7,0.0,40.7,0,,top_place_02
+top-place-05,top,placement,14,11670,,325.08,,1.9,0.0,41.0,0,,top_place_02
+part-place-03,part,placement,12,50003,8813,151.20,51.4,-49.6,-279.4,27.5,0,,part_place_03
+part-cts-02,part,clock tree,12,54456,9282,151.20,54.1,-5.6,-49.3,-78.2,,,part_place_03
+top-place-06,top,placement,12,10888,,312.12,,0.1,0.0,40.2,0,,top_place_03
+part-place-04,part,placement,12,50484,8815,151.20,51.4,-39.6,-225.9,27.3,0,,part_place_04
+part-cts-03,part,clock tree,12,54904,9275,151.20,54.1,-4.2,-41.6,-68.8,,,part_place_04
+top-place-07,top,placement,12,11034,,312.12,,0.1,0.0,40.2,0,,top_place_03
