@@ -92,20 +92,26 @@ partitions.
 2.2 Output
 ----------
 
-Each analysis frame F produces one output frame, which holds the equalized input frame
-F - 3. Its 128 samples leave in time order, two per cycle, over 64 consecutive cycles,
-and output frames are separated by idle cycles when the input had gaps. out_valid is
-the payload bit of frame F for all 64 cycles. out_seg_start is set on the first cycle
-of the output frame whose tag has first set, with the segment's first valid sample on
-lane 0. Output frames with payload clear still leave, with out_valid low and unspecified
-sample values. With unit taps, out = 2x.
+Each input frame F produces one output frame, which holds the equalized signal delayed
+by 384 samples, that is the equalized input frame F - 3. Its 128 samples leave in time
+order, two per cycle, over 64 consecutive cycles, and output frames are separated by
+idle cycles when the input had gaps. out_valid is the payload bit of frame F for all 64
+cycles. The valid output is therefore the equalized stream delayed by 384 samples plus
+the pipeline latency, and a segment's valid outputs cover its payload positions shifted
+back by 384 samples. The filter bank needs three frames of look-ahead and three of
+history for each output frame, so a segment needs six frames before its first valid
+output. out_seg_start is set on the first cycle of the output frame whose tag has first
+set, with the segment's first valid sample on lane 0. Output frames with payload clear
+still leave, with out_valid low and unspecified sample values. With unit taps, out = 2x.
 
-The first output cycle of the frame produced with analysis frame F follows the last
-input cycle of frame F by a fixed number of cycles. With a continuous input stream,
-each output sample therefore leaves a constant number of cycles after its input
-sample. That latency is 192 cycles for the filter bank's delay of 384 samples plus the
-pipeline latency, counted from the first input cycle of a frame to the first output
-cycle of its output frame.
+The first output cycle of the frame produced with input frame F follows the last input
+cycle of frame F by a fixed number of cycles, with or without gaps. With a continuous
+input stream, each equalized sample therefore leaves a constant 568 cycles after the
+cycle that presented its input sample on ``in_`` (latency_cycles of the bench's workload
+run). The 568 cycles are 192 cycles of filter-bank delay (384 samples) and 376 cycles of
+pipeline latency, counted from the first input cycle of frame F to the first output
+cycle of its output frame. The breakdown is given in Colac-CDEQ Specification, Section
+10.1.
 
 3 Timing budgets
 ================
@@ -121,13 +127,20 @@ the period that is left inside the block after the budget and the setup uncertai
    ===================  ========  ========  =======================  =============
    ``in_*``             clk       941 ps    input delay 376 ps       537 ps
    ``out_*``            clk       941 ps    output delay 423 ps      490 ps
+   rst_n, scan_en,      clk       941 ps    input delay 376 ps       537 ps
+   test_mode, scan_in
+   scan_out             clk       941 ps    output delay 423 ps      490 ps
    ``s_axi_*``          axi_aclk  1,882 ps  input and output delay   819 ps
                                             1,035 ps
+   axi_aresetn          axi_aclk  1,882 ps  input delay 1,035 ps     819 ps
    ===================  ========  ========  =======================  =============
 
 The input port registers sit in the west channel mouth next to the distributor, and the
 output port registers in the east one. rst_n and axi_aresetn are synchronous inputs of
-their clocks and are registered at their ports. In shift mode both clocks run at 10 ns.
+their clocks and are registered at their ports. The AXI slave takes the core reset from
+one register of rst_n on axi_aclk. The clk domain takes the AXI reset from the AXI
+slave's register of axi_aresetn, because the port's budget of 1,035 ps leaves too little
+of a 941 ps clk cycle for a capture on clk. In shift mode both clocks run at 10 ns.
 Every partition port is registered at the partition boundary, so each path between a
 partition and the top runs from a flip-flop to a flip-flop across one boundary.
 
@@ -150,9 +163,9 @@ listed in Table 4. Reset values apply after the reset of the register's own doma
    0x0100   CTRL            core  RW      0x00000000  run control
    0x0104   STATUS          core  RO      0x00000002  datapath, profile and BIST state
    0x0108   PROFILE_SELECT  core  WO      0x00000000  starts a profile switch, reads 0
-   0x010C   SWAP_PAIR       core  RO      0x00000000  frame pair of the latest swap
-   0x0110   PAIR_COUNT      core  RO      0x00000000  frame pairs since the datapath
-                                                      started, wraps
+   0x010C   SWAP_PAIR       core  RO      0x00000000  first frame pair of the latest swap
+   0x0110   PAIR_COUNT      core  RO      0x00000000  frame pairs completed since the
+                                                      datapath started, wraps
    0x0114   DROP_COUNT      core  RO      0x00000000  valid input cycles dropped while not
                                                       running, saturates at 0xFFFFFFFF
    0x0118   ERROR           core  RW1C    0x00000000  sticky error flags
@@ -196,10 +209,10 @@ ignored.
    +----------------+------+----------------+------------------------------------------------------+
    | PROFILE_SELECT | 1:0  | profile        | profile to copy into the standby banks               |
    +----------------+------+----------------+------------------------------------------------------+
-   | SWAP_PAIR      | 31:0 | pair           | number of the first frame pair equalized with the    |
-   |                |      |                | new bank, 0 for a swap made while stopped            |
+   | SWAP_PAIR      | 31:0 | pair           | PAIR_COUNT when the first frame with the new bank    |
+   |                |      |                | was accepted, 0 for a swap made while stopped        |
    +----------------+------+----------------+------------------------------------------------------+
-   | PAIR_COUNT     | 31:0 | count          | frame pairs begun since the datapath started         |
+   | PAIR_COUNT     | 31:0 | count          | frame pairs completed since the datapath started     |
    +----------------+------+----------------+------------------------------------------------------+
    | DROP_COUNT     | 31:0 | count          | valid input cycles dropped while not running         |
    +----------------+------+----------------+------------------------------------------------------+
@@ -254,12 +267,14 @@ in the memory windows.
    7    reorder B               fakeregfile_64x64
    ===  ======================  ==================
 
-Frame pairs are numbered from 0, the pair that begins at the in_seg_start where the
-datapath starts, and a new pair begins with every accepted frame of parity 0. PAIR_COUNT
-reads the number of pairs begun. A swap made while running can never fall on pair 0,
-because the datapath starts only while busy is clear, so SWAP_PAIR = 0 identifies a
-swap made while stopped. BIST_FAIL_PART and BIST_FAIL_TOP are cleared when a BIST
-starts and hold the result of the last BIST.
+PAIR_COUNT is cleared when the datapath starts and counts a frame pair when its parity-1
+frame has been received. A pair that a segment start cuts short after its parity-0 frame
+is not counted. A pair that begins while PAIR_COUNT reads n therefore has index n, and
+SWAP_PAIR, which is PAIR_COUNT when the first frame carrying the new bank is accepted,
+is the index of the first pair equalized with the new bank. After a swap made while
+stopped, SWAP_PAIR reads 0. After a swap made while running it reads 0 only if no pair
+had been completed since the datapath started. BIST_FAIL_PART and BIST_FAIL_TOP are cleared when
+a BIST starts and hold the result of the last BIST.
 
 4.1 Responses
 -------------
@@ -277,24 +292,44 @@ low two address bits are ignored.
    SLVERR    a write to a core register or a memory window with s_axi_wstrb other than
              4'b1111
    SLVERR    PROFILE_SELECT while busy or while a BIST runs
-   SLVERR    BIST_CTRL unless RUN is clear, the datapath is drained, busy is clear and
-             no BIST runs
+   SLVERR    BIST_CTRL with bit 0 set unless RUN is clear, the datapath is drained,
+             busy is clear and no BIST runs (bit 0 clear is ignored with OKAY)
    SLVERR    a partition memory window access, read or write, unless RUN is clear, the
              datapath is drained, busy is clear and no BIST runs
    SLVERR    a write to the profile being copied while busy is set, and any profile
              window access while a BIST runs
    SLVERR    a core access that the slave had accepted when it saw the core reset
-   DECERR    an address outside the registers of Table 4 and the windows of Table 8
+   DECERR    an address outside the registers of Table 4 and the windows of Table 9
    ========  ==========================================================================
+
+4.2 Access latency
+------------------
+
+The latency of an access with no other access or copy in the way is given in Table 8, in
+axi_aclk cycles from the cycle in which s_axi_arvalid, or s_axi_awvalid and
+s_axi_wvalid, are first high to the cycle in which s_axi_rvalid or s_axi_bvalid rises.
+The figures were measured in RTL simulation at width 12. While the copy engine runs, a
+profile window read waits at most one axi_aclk cycle more.
+
+.. table:: Table 8. AXI access latency
+
+   =========================  ===============
+   Target                     axi_aclk cycles
+   =========================  ===============
+   AXI-domain register        2
+   core register              4
+   profile window             6
+   partition memory window    7
+   =========================  ===============
 
 5 Memory windows
 ================
 
-The CD profiles and the partitions' 32x46 memories are mapped as in Table 8. K is the
+The CD profiles and the partitions' 32x46 memories are mapped as in Table 9. K is the
 subchannel (0 to 255), s the profile, p the partition, m the memory number of Table 6 (0 to 3)
 and h the half-word index (0 to 63).
 
-.. table:: Table 8. Memory windows
+.. table:: Table 9. Memory windows
 
    ================================  ======================  ======  ===============================
    Address                           Content                 Access  Data
@@ -306,11 +341,11 @@ and h the half-word index (0 to 63).
    ================================  ======================  ======  ===============================
 
 Half-word h of a 32x46 memory is half h & 1 of word h >> 1, and each half holds
-{parity, value1, value0}. The values in each memory are placed as in Table 9, with
+{parity, value1, value0}. The values in each memory are placed as in Table 10, with
 r = 4j + p and k the subchannel within partition q (K = 64q + k). Reads of a partition
 window return 0 in bits 31:22.
 
-.. table:: Table 9. Half-word layout
+.. table:: Table 10. Half-word layout
 
    ======================  ===========  ====================  ====================
    Memory                  Half-word h  value0                value1
@@ -327,10 +362,10 @@ BIST, software loads them through these windows before it sets RUN.
 6 Ports of cdeq_part
 ====================
 
-The partition's ports are listed in Table 10, where W is TRANSFORM_WIDTH. Every port
+The partition's ports are listed in Table 11, where W is TRANSFORM_WIDTH. Every port
 is registered at the partition boundary.
 
-.. table:: Table 10. Ports of cdeq_part
+.. table:: Table 11. Ports of cdeq_part
 
    ====================  ===  =====  =================================================
    Port                  Dir  Width  Description
@@ -393,9 +428,12 @@ The ``mrg_`` stream carries one sample every second cycle while a frame leaves. 
 takes the four partitions' samples of one cycle, at offsets 4j to 4j + 3, and issues
 offsets 4j and 4j + 1 on ``out_`` in one cycle and 4j + 2 and 4j + 3 in the next.
 
-The top issues a new ``cfg_`` request only after the cfg_ack of the previous one. A write
-replaces one half-word by a read-modify-write of its word, and the top computes the
-parity bit. The partition serves a request in a cycle that the datapath leaves free.
+The top issues a new ``cfg_`` request only after the cfg_ack of the previous one. A
+write replaces one half-word by a read-modify-write of its word, and the top computes
+the parity bit. The partition serves a request in a cycle that the datapath leaves free.
+At the partition's ports, cfg_ack follows cfg_valid by 4 cycles for a read, or 5 when
+the datapath takes the memory first, and by 5 cycles for a write, or up to 7 when the
+datapath is in the way. cfg_bist_done rises 772 cycles after cfg_bist_start.
 
 7 Requests that meet
 ====================
@@ -406,11 +444,11 @@ resource, or states that their order is free.
 7.1 Single-port memories
 ------------------------
 
-The 32x46 and 256x32 memories have one port each. Their users are listed in Table 11.
+The 32x46 and 256x32 memories have one port each. Their users are listed in Table 12.
 The register files are used by the datapath alone and have no AXI window. In them, a
 read of a word written in the same cycle returns the old data.
 
-.. table:: Table 11. Users of a single-port memory
+.. table:: Table 12. Users of a single-port memory
 
    ======================  ==================  ===========================================
    Memory                  Requests            Outcome
@@ -445,9 +483,9 @@ read of a word written in the same cycle returns the old data.
 7.2 Control requests
 --------------------
 
-The outcomes of control requests that meet are given in Table 12.
+The outcomes of control requests that meet are given in Table 13.
 
-.. table:: Table 12. Control requests
+.. table:: Table 13. Control requests
 
    +------------------------------------+----------------------------------------------------------+
    | Case                               | Outcome                                                  |
@@ -459,9 +497,10 @@ The outcomes of control requests that meet are given in Table 12.
    |                                    | SWAP_PAIR reads 0.                                       |
    +------------------------------------+----------------------------------------------------------+
    | PROFILE_SELECT while the datapath  | From the next frame with parity 0 after the copy, frames |
-   | runs                               | carry the new bank. SWAP_PAIR reads the number of that   |
+   | runs                               | carry the new bank. SWAP_PAIR reads the index of that    |
    |                                    | pair, and busy clears when every partition's equalizer   |
-   |                                    | has started a frame with the new bank.                   |
+   |                                    | has started a frame with the new bank, and no sooner     |
+   |                                    | than 1,024 cycles after the swap.                        |
    +------------------------------------+----------------------------------------------------------+
    | RUN cleared while a swap waits for | The datapath stops at the pair boundary, and the swap is |
    | a frame with parity 0              | made once it has drained. SWAP_PAIR reads 0.             |
@@ -475,6 +514,10 @@ The outcomes of control requests that meet are given in Table 12.
    +------------------------------------+----------------------------------------------------------+
    | RUN cleared in mid-pair            | The datapath stops after the frame with parity 1 has     |
    |                                    | been received. Later samples are dropped and counted.    |
+   +------------------------------------+----------------------------------------------------------+
+   | RUN cleared while the input is     | The datapath stops at once. The rest of the segment is   |
+   | idle between two frame pairs       | dropped and counted, and the datapath starts again only  |
+   |                                    | at the next in_seg_start after RUN has been set again.   |
    +------------------------------------+----------------------------------------------------------+
    | RUN cleared and set again before   | The datapath goes on, because RUN is read at the         |
    | the pair boundary                  | boundary.                                                |
@@ -501,9 +544,9 @@ The outcomes of control requests that meet are given in Table 12.
 ---------------------------------
 
 The outcomes of a reset of one domain against a request in flight are given in
-Table 13.
+Table 14.
 
-.. table:: Table 13. Reset against a request in flight
+.. table:: Table 14. Reset against a request in flight
 
    ============  =================================  ==========================================
    Reset         Request                            Outcome
@@ -531,9 +574,9 @@ Table 13.
 7.4 First cycle after a reset
 -----------------------------
 
-The outcome of a request in the first cycle after a reset ends is given in Table 14.
+The outcome of a request in the first cycle after a reset ends is given in Table 15.
 
-.. table:: Table 14. First cycle after a reset
+.. table:: Table 15. First cycle after a reset
 
    ===========  =============================  ==========================================
    Reset        Request in the first cycle     Outcome
@@ -553,9 +596,9 @@ The outcome of a request in the first cycle after a reset ends is given in Table
 7.5 Segments and gaps
 ---------------------
 
-The outcomes for irregular segment starts and gaps are given in Table 15.
+The outcomes for irregular segment starts and gaps are given in Table 16.
 
-.. table:: Table 15. Segments and gaps
+.. table:: Table 16. Segments and gaps
 
    +------------------------------------+----------------------------------------------------------+
    | Case                               | Outcome                                                  |

@@ -25,18 +25,20 @@ and runs the synthesis with overlap-add. The top also holds the distributor and 
 of the sample streams, the AXI4-Lite registers and four CD profile memories with the
 engine that copies a profile into the partitions' tap banks.
 
-The two levels are listed in Table 1. Cell counts are planning estimates.
+The two levels are listed in Table 1. The planned cell counts are the estimates of
+the architecture plan, and the counts after synthesis at width 12 come from run
+synth_01.
 
 .. table:: Table 1. Levels
 
-   =========  ==========  ===================  =============  ===============================
-   Level      Module      Instances            Planned cells  SRAMs per instance
-   =========  ==========  ===================  =============  ===============================
-   top        cdeq_top    1                    16,000 own     4 fakeram7_256x32
-   partition  cdeq_part   u_part0 to u_part3   27,000 each    4 fakeram_32x46,
-                                                              2 fakeregfile_128x64,
-                                                              2 fakeregfile_64x64
-   =========  ==========  ===================  =============  ===============================
+   =========  ==========  ===================  =============  ===============  ===============================
+   Level      Module      Instances            Planned cells  Synthesized      SRAMs per instance
+   =========  ==========  ===================  =============  ===============  ===============================
+   top        cdeq_top    1                    16,000 own     9,845 own        4 fakeram7_256x32
+   partition  cdeq_part   u_part0 to u_part3   27,000 each    49,141 each      4 fakeram_32x46,
+                                                                               2 fakeregfile_128x64,
+                                                                               2 fakeregfile_64x64
+   =========  ==========  ===================  =============  ===============  ===============================
 
 The partition is hardened once and placed four times from one abstract. Its index p
 comes from the static input part_index, tied at the top. The parameters in Table 2 are
@@ -47,7 +49,7 @@ defined in the package cdeq_pkg.
    ====================  =====  ==================================================
    Name                  Value  Meaning
    ====================  =====  ==================================================
-   TRANSFORM_WIDTH (W)   14     real and imaginary width inside the transforms,
+   TRANSFORM_WIDTH (W)   12     real and imaginary width inside the transforms,
                                 12 to 16 accepted
    COEF_WIDTH            11     prototype coefficients and taps, signed, Q1.10
    SAMPLE_WIDTH          10     input I and Q, signed
@@ -56,6 +58,26 @@ defined in the package cdeq_pkg.
    TWIDDLE_FRAC          12     twiddle fraction bits, twiddle parts 14-bit signed
    subchannels           256    hop 128 samples, prototype length 512
    ====================  =====  ==================================================
+
+1.1 Transform width
+-------------------
+
+TRANSFORM_WIDTH is the parameter that moves the size most. It was set after the first
+synthesis to the width whose cell count comes nearest the planned 27,000 cells per
+partition. The partition counts of run synth_01 are given in Table 3, with areas that
+include the eight memories (1,302 um2). Width 12 is the nearest to the plan and the
+only width below the cell ceiling of 54,000, which is twice the plan. Its cost in
+accuracy is given in Section 3.1.
+
+.. table:: Table 3. Partition after synthesis by transform width (run synth_01)
+
+   =====  ==========  =====  ==========  ===================
+   Width  Std. cells  Flops  Area (um2)  Against the plan
+   =====  ==========  =====  ==========  ===================
+   12     49,141      7,617  8,015       1.82 times
+   14     55,637      8,477  8,893       2.06 times
+   16     61,552      9,345  9,729       2.28 times
+   =====  ==========  =====  ==========  ===================
 
 2 Filter-bank arithmetic
 ========================
@@ -75,8 +97,9 @@ Rounding is half up by an arithmetic shift, and saturation clamps to a signed wi
 A twiddle W_N^e = exp(-2 pi i e / N) is stored as the integer pair
 (floor(4096 cos(2 pi e / N) + 0.5), floor(-4096 sin(2 pi e / N) + 0.5)). A product with
 a twiddle is the exact complex product followed by rnd(., 12) and sat_W on each part.
-This rule is exact for the twiddles 1, -1, j and -j, so the hardware may skip the
-multiplier for them.
+For the twiddles 1, -1, j and -j this rule returns the exact product, except that a
+negated -2^(W-1) saturates to 2^(W-1) - 1. The hardware may skip the multiplier for
+these twiddles, but it must still saturate.
 
 2.2 Frames and residues
 -----------------------
@@ -94,7 +117,7 @@ come from partition p.
 Analysis frame F is computed once input frame F is complete. Its window is
 x[128(F-3)] to x[128F + 127]. For branch m = 4j + p, on I and Q separately::
 
-   v_m[F] = sat_W(rnd(HA[m] * x[128(F-3) + m] + HA[m+256] * x[128(F-1) + m], 21 - W))
+   v_m[F] = sat_W(rnd(HA[m] * x[128(F-3) + m] + HA[m+256] * x[128(F-1) + m], 20 - W))
 
 In residue terms, v_j = HA[4j+p] * s_p[32(F-3) + j] + HA[4j+p+256] * s_p[32(F-1) + j]
 before rounding. HA are the 11-bit analysis coefficients.
@@ -111,7 +134,8 @@ BF-I and s = 2t + 1 is BF-II. The steps of one stage pair are:
 
 1. In BF-I, positions with n1 = 0 take a = d[n] and b = d[n + B/2] and give
    d[n] = a + b and d[n + B/2] = a - b.
-2. Positions with n1 = 1 and n2 = 1 are multiplied by -j, which is exact.
+2. Positions with n1 = 1 and n2 = 1 are multiplied by -j, and both parts are then
+   saturated to W bits. Only a part equal to -2^(W-1) can overflow.
 3. In BF-II, positions with n2 = 0 take a = d[n] and b = d[n + B/4] and give
    d[n] = a + b and d[n + B/4] = a - b.
 4. Position n is multiplied by W_B^(n3 r) with r = 0, 2, 1, 3 for n1 n2 = 00, 01, 10, 11,
@@ -139,11 +163,11 @@ Subchannel K = 64q + k of a frame with parity P is multiplied by its tap e_K, a 
 its segment modulo 2, and the first frame of a segment has P = 0. The real branch is
 selected when k + P is even and the imaginary branch otherwise. The selected branch
 projects z onto a line through the origin, which is the MDFT staggering with the W8^q
-phase folded in. The projection U_q[k] is given in Table 3, with
+phase folded in. The projection U_q[k] is given in Table 4, with
 a = sat_W(rnd(z_re + z_im, 1)) and b = sat_W(rnd(z_im - z_re, 1)). The value -b is
 saturated to W bits.
 
-.. table:: Table 3. Projection in partition q
+.. table:: Table 4. Projection in partition q
 
    =====  ==============  ==================
    q      Real branch     Imaginary branch
@@ -211,25 +235,28 @@ The value out is the output sample at offset r of the output frame.
 HA and HS are both the ELT prototype h[n] = -1/(2 sqrt 2) + 0.5 cos((n + 0.5) pi / 256)
 for n = 0 to 511, quantized as floor(1024 h[n] + 0.5). The coefficients are loaded
 over AXI4-Lite, so the RTL does not depend on the prototype. The shift values are
-listed in Table 4. They are localparams of cdeq_pkg, written as functions of W.
+listed in Table 5. They are localparams of cdeq_pkg, written as functions of W.
 
-.. table:: Table 4. Shift values
+.. table:: Table 5. Shift values
 
-   =================  ===========  ======================================
-   Step               Name         Shift
-   =================  ===========  ======================================
-   analysis           ANALYSIS     21 - W
-   forward FFT        SH_F         1 at each of the six stages
-   forward exchange   SH_FX        2
-   equalizer tap      TAP          10
-   q odd projection                1
-   inverse exchange   SH_IX        0
-   inverse FFT        SH_I         0 at stages 0 to 4, 1 at stage 5
-   synthesis product  SYNTH        W - 8
-   output                          4
-   =================  ===========  ======================================
+   =================  ======  ===============  ======================================
+   Step               Symbol  Package name     Shift
+   =================  ======  ===============  ======================================
+   analysis                   ANALYSIS_SHIFT   20 - W
+   forward FFT        SH_F    FWD_FFT_SHIFT    1 at each of the six stages
+   forward exchange   SH_FX   FWD_HUB_SHIFT    2
+   equalizer tap              TAP_SHIFT        10
+   q odd projection                            1
+   inverse exchange   SH_IX   INV_HUB_SHIFT    0
+   inverse FFT        SH_I    INV_FFT_SHIFT    0 at stages 0 to 3, 1 at stages 4 and 5
+   synthesis product          SYNTH_SHIFT      W - 8
+   output                     OUT_SHIFT        4
+   =================  ======  ===============  ======================================
 
-With unit taps the nominal gain is 2, so out = 2x.
+With unit taps the nominal gain is 2, so out = 2x. The analysis shift and the two
+halvings at the end of the inverse FFT use the full range of the transform width. In
+the model's equalizer study no stage saturates for full-scale 16QAM through profile 3
+at any width from 12 to 16.
 
 3 Equalizer arrangement
 =======================
@@ -243,36 +270,129 @@ precedes the inverse FFT.
 The reference paper's arrangement (Figures 4 to 6) pairs frames instead. The real part
 of frame 2l and the imaginary part of frame 2l + 1 form one complex value for the tap,
 and the result is split back into the two frames. It was not adopted (Colac-CDEQ Design
-Review, finding R2) for the following reason. With a tap that is the same on every
-subchannel, the per-frame arrangement returns exactly the input times the tap, because
-the analysis is linear over complex values and the projection reconstructs both x and
-jx. In the frame-pair arrangement the imaginary part of the tap moves data between
-frames 2l and 2l + 1, so even a frequency-flat phase tap breaks the reconstruction.
+Review, finding R2). With a tap that is the same on every subchannel, the per-frame
+arrangement returns exactly the input times the tap, because the analysis is linear
+over complex values and the projection reconstructs both x and jx. In the frame-pair
+arrangement the imaginary part of the tap moves data between frames 2l and 2l + 1, so
+even a frequency-flat phase tap breaks the reconstruction.
+
+The model's equalizer study compares both arrangements in floating point with the ELT
+prototype. With unit taps both reconstruct the input to -307.6 dB. Against an ideal
+frequency-domain compensator, the per-frame arrangement reaches -34.8 dB at 100 ps/nm
+and -25.3 dB at 420 ps/nm, while the frame pair stays between -1.1 and -0.6 dB. Through
+the 420 ps/nm profile the worst aliased image is -22.4 dB for the per-frame arrangement
+and +2.3 dB for the frame pair. The per-frame arrangement is therefore the alias-free
+one, and the design uses it.
+
+3.1 Accuracy
+------------
+
+The figures in this section come from the model's equalizer study
+(``python3 model/study_equalizer.py``). The four CD profiles compensate 0, 100, 210 and
+420 ps/nm at 1550 nm for a carrier sampled at 68 GSa/s, which gives a subchannel
+spacing of 265.6 MHz. Fixed-point figures use the shift values of Table 5.
+
+The reconstruction error with unit taps, for dispersed full-scale 16QAM, is given in
+Table 6. The fixed-point rows use the taps of profile 0, whose real part is 1023/1024.
+
+.. table:: Table 6. Reconstruction error with unit taps
+
+   ==============================================  ========
+   Path                                            Error dB
+   ==============================================  ========
+   float, direct MDFT, per-frame                   -307.6
+   float, direct MDFT, frame pair                  -307.6
+   float, radix-4 split                            -307.4
+   float, radix-4 split, Q1.10 prototype           -63.6
+   fixed point, W = 12                             -29.7
+   fixed point, W = 14                             -41.7
+   fixed point, W = 16                             -51.5
+   ==============================================  ========
+
+The error against an ideal frequency-domain CD compensator is given in Table 7 for each
+profile. The largest dispersion that stays below -25 dB both in floating point and at
+W = 14 is 430 ps/nm, just above profile 3. At the chosen width of 12, profile 3 reaches
+-23.9 dB.
+
+.. table:: Table 7. Error against an ideal CD compensator, dB
+
+   =======  =====  =========  ==========  ===========  ===========
+   Profile  ps/nm  Per-frame  Frame pair  Fixed W=12   Fixed W=14
+   =======  =====  =========  ==========  ===========  ===========
+   0        0      -305.1     -305.1      -38.8        -50.1
+   1        100    -34.8      -1.1        -28.6        -34.0
+   2        210    -29.7      -0.8        -26.6        -29.4
+   3        420    -25.3      -0.6        -23.9        -25.2
+   =======  =====  =========  ==========  ===========  ===========
+
+The aliasing test sweeps a tone at (K + 5/16) / 256 of the sample rate over every
+subchannel K and records the strongest image and the total of all images. The results
+are given in Table 8. With unit taps both arrangements are alias-free to floating-point
+precision.
+
+.. table:: Table 8. Aliased components
+
+   ============================  ==============  ==============
+   Arrangement and taps          Worst image dB  Worst total dB
+   ============================  ==============  ==============
+   per-frame, unit taps          -247.2          -239.0
+   frame pair, unit taps         -247.2          -239.0
+   per-frame, profile 3          -22.4           -20.0
+   frame pair, profile 3         +2.3            +3.5
+   ============================  ==============  ==============
+
+The signal-to-error ratio of the fixed-point chain against the floating-point model is
+given in Table 9 for each width. The input is 64 frames of 16QAM dispersed by
+430 ps/nm and scaled so that its largest part is 511, equalized with profile 3. The
+arithmetic column compares with a floating-point model that uses the same Q1.10
+coefficients and taps, and the total column with the unquantized prototype and taps.
+No stage saturates at any width. Each bit of width adds about 6 dB, and the output
+rounding alone limits the ratio to about 59.3 dB.
+
+.. table:: Table 9. Fixed point against floating point, 16QAM through profile 3
+
+   =====  =============  ========
+   W      Arithmetic dB  Total dB
+   =====  =============  ========
+   12     29.5           29.4
+   13     35.4           35.4
+   14     41.4           41.4
+   15     47.2           47.0
+   16     52.6           51.9
+   =====  =============  ========
 
 4 Segments, delay and fill
 ==========================
 
-The output frame produced with analysis frame F holds the equalized input frame F - 3,
-so the filter bank's delay is exactly 384 samples (192 cycles of a continuous stream).
-Its 128 samples leave at two per cycle in time order over 64 consecutive cycles.
+The output frame emitted with input frame F holds the equalized signal delayed by 384
+samples, that is the equalized input frame F - 3, and it is marked valid exactly when
+frame F is payload. The block's valid output is therefore the equalized stream delayed
+by 384 samples plus the pipeline latency of Section 10.1. The 128 samples of an output
+frame leave at two per cycle in time order over 64 consecutive cycles.
 
-The output frame of analysis frame F depends on input frames F - 6 to F. The first
-output frame that depends only on samples of its own segment is therefore the one
-produced with frame 6 of the segment, and a frame is marked valid only when its index f
-within the segment is at least 6 and in_prelude is clear for it. A segment of N frames
-with a prelude of L frames (L at least 6) thus gives valid output frames holding input
-frames L - 3 to N - 4 of the segment. Segments and preludes are whole frame pairs. The
-port-level rules, including segment starts in mid-frame or on an odd frame, are given
-in Colac-CDEQ Interface, Sections 2 and 7.
+The delay comes from the filter bank. An output sample of frame F - 3 is the
+overlap-add of four synthesis frames, F - 3 to F, and each of them comes from an
+analysis window of four input frames. The sample therefore depends on input frames
+F - 6 to F, which are three frames of look-ahead and three frames of history. A
+segment needs six frames of its own before the first output that depends on nothing
+else, so a frame is marked valid only when its index f within the segment is at least
+6 and in_prelude is clear for it.
+
+A segment's valid outputs cover its payload positions shifted back by 384 samples. A
+segment of N frames with a prelude of L frames (L at least 6) gives valid output
+frames that hold input frames L - 3 to N - 4 of the segment. Its last three frames are
+never output as valid, because their look-ahead lies in the next segment. Segments and
+preludes are whole frame pairs. The port-level rules, including segment starts in
+mid-frame or on an odd frame, are given in Colac-CDEQ Interface, Sections 2 and 7.
 
 5 Clocks and modes
 ==================
 
-The clocks are listed in Table 5. Both clock ports are driven from the chip's clock
+The clocks are listed in Table 10. Both clock ports are driven from the chip's clock
 divider with rising edges aligned, so the two domains are timed together as related
 synchronous clocks and no synchronizer sits between them.
 
-.. table:: Table 5. Clocks
+.. table:: Table 10. Clocks
 
    ========  ========  =====================  ==================================
    Clock     Port      Period (func)          Use
@@ -290,7 +410,8 @@ is 28 ps and hold uncertainty 8 ps in both modes. Every flip-flop is on a scan c
 and every clock gate is an ICGx1_ASAP7_75t_R cell inside the wrapper cdeq_clock_gate,
 whose test enable is scan_en. At least the BIST engines and the wide configuration
 registers are clock-gated. The block has 28 scan chains. Chains 0 to 3 are in the top,
-and chain 4 + 6p + c is chain c of partition p.
+and chain 4 + 6p + c is chain c of partition p. The width-12 partition of run
+part_place_04 has six chains of 1,269 and 1,270 flops.
 
 A request that crosses between the domains uses a four-phase level handshake (req,
 ack) between the AXI slave and the register block in the clk domain. The requester
@@ -310,13 +431,17 @@ Each reset is registered at its port and distributed as a pipelined reset that r
 every stage before the first data that follows it. The partitions receive rst_n from
 the top and register it again at their boundary. The logic behind each port therefore
 leaves reset in time to take a transfer in the first cycle after the reset is released.
-Each domain also sees the other domain's reset, as the raw port registered in its own
-clock.
 
-A reset of one domain alone has the effect given in Table 6. The outcomes at the ports
+Each domain also sees the other domain's reset. The AXI slave sees the core reset
+through one register of rst_n clocked by axi_aclk. The clk domain sees the AXI reset
+through the AXI slave's own register of axi_aresetn rather than a register of the port,
+because axi_aresetn carries the AXI4-Lite input budget of 1,035 ps, which a capture on
+a 941 ps clk edge cannot meet.
+
+A reset of one domain alone has the effect given in Table 11. The outcomes at the ports
 are listed in Colac-CDEQ Interface, Section 7.
 
-.. table:: Table 6. Reset of one domain
+.. table:: Table 11. Reset of one domain
 
    ============  ===========================================  =========================
    Reset         Clears                                       Keeps
@@ -330,10 +455,10 @@ are listed in Colac-CDEQ Interface, Section 7.
 
 While the core is in reset, the AXI slave holds ready low for accesses to core
 resources and serves its own registers. A core access that the AXI slave had accepted
-when it sees the core reset ends with SLVERR. After an AXI reset alone, the clk-domain
-half of a core access in flight completes its register or memory operation but returns
-no acknowledge. After a core reset, out_valid stays low until software selects a
-profile and sets RUN again.
+when it sees the core reset ends with SLVERR. A core access in flight when the clk
+domain sees an AXI reset completes its register or memory operation but returns no
+acknowledge, so it cannot answer a later access. After a core reset, out_valid stays
+low until software selects a profile and sets RUN again.
 
 7 Run control
 =============
@@ -344,45 +469,62 @@ the segment's first frame pair begins there. Samples before it are dropped and
 counted in DROP_COUNT. A segment that is under way when RUN is set is therefore never
 joined in the middle.
 
-The datapath stops at the first frame-pair boundary at which RUN reads 0, after a frame
-with parity 1 has been received. Later samples are dropped and counted. The frames
-already accepted flow out, and STATUS.drained is set once nothing is in flight. While
-the datapath is stopped and drained, out_valid is low.
+The datapath stops at a frame-pair boundary at which RUN reads 0. A boundary is reached
+once a frame with parity 1 has been received, and the stream stays at that boundary
+while the input is idle before the next pair, so RUN cleared during such a gap stops the
+datapath at once. The rest of that segment is then dropped and counted, and the datapath
+starts again only at the next in_seg_start after RUN has been set again.
+
+The frames already accepted flow out. STATUS.drained is set DRAIN_CYCLES = 1,024 cycles
+after the last accepted sample, which is more than the 376 cycles that the last output
+frame needs to leave (Section 10.1). While the datapath is stopped and drained,
+out_valid is low.
+
+PAIR_COUNT counts the frame pairs completed since the datapath started. A pair is
+counted when its parity-1 frame has been received, and a pair that a segment start
+cuts short is not counted.
 
 8 Profile switching
 ===================
 
 Each partition has two tap banks, A and B. The active bank equalizes, and the standby
-bank receives the next profile. A write to PROFILE_SELECT sets busy and starts the copy
-engine, which reads the 256 taps of the chosen profile, rounds each part from Q1.15 to
-Q1.10 with saturation, adds parity and writes partition q's standby bank over its
-configuration bus with the taps K = 64q to 64q + 63::
+bank receives the next profile. After a core reset bank A is active and bank_valid is
+clear, so the first profile is copied into bank B. A write to PROFILE_SELECT sets busy
+and starts the copy engine, which reads the 256 taps of the chosen profile, rounds each
+part from Q1.15 to Q1.10 with saturation, adds parity and writes partition q's standby
+bank over its configuration bus with the taps K = 64q to 64q + 63::
 
    t11 = sat11(rnd(t16, 5))
 
-When the copy is complete, the banks are swapped by one of these rules:
+The copy takes 696 clk cycles. It reads the profile memory in every second cycle, so a
+profile window access finds a free cycle in between. When the copy is complete, the
+banks are swapped by one of these rules:
 
 - If the datapath is stopped and drained, the swap is immediate. The standby bank
   becomes active, bank_valid is set, busy clears and SWAP_PAIR reads 0.
 - If the datapath is running, every frame from the next frame with parity 0 onwards
   carries the new bank in its tag, so no frame pair mixes two profiles and the swap
-  falls on the same pair in all four partitions. SWAP_PAIR records that pair. Busy
-  clears once every partition reports that its equalizer has started a frame with the
-  new bank.
+  falls on the same pair in all four partitions. SWAP_PAIR takes the value of
+  PAIR_COUNT when the first frame carrying the new bank is accepted, which is the index
+  of the first pair equalized with the new bank. Busy clears once every partition
+  reports that its equalizer has started a frame with the new bank, and no sooner than
+  1,024 cycles after the swap. The partitions' reports return to bank A on a core
+  reset, so the hold time keeps a stale report from ending busy early.
 - If the datapath stops before such a frame, the swap is made once it has drained, as
   for a stopped datapath.
 
 While busy is set, a further PROFILE_SELECT and a write to the profile being copied end
-with SLVERR. The datapath does not start while busy is set, so it never runs with a
+with SLVERR. The datapath does not start while busy is set, so after a profile is
+selected on a stopped datapath it starts only after the swap and never runs with a
 bank that is still being written.
 
 9 Memories
 ==========
 
-The memories are listed in Table 7. Each sits behind a wrapper that holds its BIST
+The memories are listed in Table 12. Each sits behind a wrapper that holds its BIST
 multiplexer.
 
-.. table:: Table 7. Memories
+.. table:: Table 12. Memories
 
    ======================  ===================  ================  =====================
    Memory                  Macro                Wrapper           Content
@@ -427,40 +569,63 @@ while RUN is clear, the datapath is drained, busy is clear and no BIST runs. A s
 clears bank_valid, because every SRAM's contents are undefined after the BIST, and
 software reloads the coefficients and selects a profile before it sets RUN.
 
+An engine takes 10N + 2 cycles on a single-port memory of N words and 6N + 2 cycles on
+a register file, whose read and write ports work in the same cycle. The durations are
+given in Table 13. A partition's BIST ends 772 cycles after its cfg_bist_start, set by
+its 128x64 register files, and the block's BIST is set by the profile memories.
+
+.. table:: Table 13. BIST duration per engine
+
+   ==================  =====  ============  ==========
+   Macro               Words  Port type     clk cycles
+   ==================  =====  ============  ==========
+   fakeram_32x46       32     single-port   322
+   fakeregfile_128x64  128    1R1W          770
+   fakeregfile_64x64   64     1R1W          386
+   fakeram7_256x32     256    single-port   2,562
+   ==================  =====  ============  ==========
+
 10 Pipeline
 ===========
 
-A frame moves through the stages in Table 8. The forward and inverse exchanges take 4
-cycles each, from a partition's output register to a partition's input register (hub
-input register, butterfly register, hub output register, partition input register),
-against a limit of 5. Every stage is a free-running pipeline that shifts every cycle,
-idle cycles included, so in-flight data always flushes out. A frame is 64 consecutive
-valid cycles with frame_start on the first, and frames may be separated by idle cycles.
+A frame moves through the stages in Table 14. Every stage is a free-running pipeline
+that shifts every cycle, idle cycles included, so in-flight data always flushes out. A
+frame is 64 consecutive valid cycles with frame_start on the first, and frames may be
+separated by idle cycles. The latency of each stage is the LATENCY localparam of its
+module, in clk cycles from the frame_start at its input to the frame_start at its
+output. The analysis counts from the frame's last sample, and the top's stages from
+port to port. Each exchange takes 4 cycles, from a partition's output register to a
+partition's input register (hub input register, butterfly register, hub output
+register, partition input register), against a limit of 5.
 
-.. table:: Table 8. Pipeline stages
+.. table:: Table 14. Pipeline stages
 
-   =================  ==============  =========  ==========================================
-   Stage              Module          Where      Work
-   =================  ==============  =========  ==========================================
-   input register     cdeq_top        west       two samples per cycle, frame tagging
-   distributor        cdeq_top        hub edges  four samples of two cycles to one sample
-                                                 per partition, equal stages for all
-   analysis           cdeq_analysis   partition  history write, coefficient read, two
-                                                 complex-by-real products per branch
-   forward FFT64      cdeq_fft_fwd    partition  radix-2^2 single-path delay feedback,
-                                                 bit-reversed output
-   reorder A          cdeq_reorder    partition  bit-reversed to natural k
-   forward twiddle    cdeq_twiddle    partition  W512^((2p+1)k)
-   forward exchange   cdeq_top        hub        radix-4 butterfly over four partitions
-   equalizer          cdeq_equalizer  partition  tap read, complex product, projection
-   inverse exchange   cdeq_top        hub        radix-4 butterfly over four partitions
-   inverse twiddle    cdeq_twiddle    partition  W512^(-(2p+1)k)
-   reorder B          cdeq_reorder    partition  natural k to the inverse FFT order
-   inverse FFT64      cdeq_fft_inv    partition  two interleaved 32-point transforms and
-                                                 a radix-2 stage, output 0, 32, 1, 33
-   synthesis          cdeq_synthesis  partition  two products per branch, overlap-add
-   merger             cdeq_top        east       four partitions to two samples per cycle
-   =================  ==============  =========  ==========================================
+   =================  ==============  =========  =======  ==========================================
+   Stage              Module          Where      Latency  Work
+   =================  ==============  =========  =======  ==========================================
+   input register,    cdeq_top        west,      5 (6)    two samples per cycle, frame tagging, four
+   distributor                        hub edges           samples of two cycles to one sample per
+                                                          partition, equal stages for all
+   analysis           cdeq_analysis   partition  7        history write, coefficient read, two
+                                                          complex-by-real products per branch
+   forward FFT64      cdeq_fft_fwd    partition  75       radix-2^2 single-path delay feedback,
+                                                          bit-reversed output
+   reorder A          cdeq_reorder    partition  53       bit-reversed to natural k
+   forward twiddle    cdeq_twiddle    partition  5        W512^((2p+1)k)
+   forward exchange   cdeq_top        hub        4        radix-4 butterfly over four partitions
+   equalizer          cdeq_equalizer  partition  8        tap read, complex product, projection
+   inverse exchange   cdeq_top        hub        4        radix-4 butterfly over four partitions
+   inverse twiddle    cdeq_twiddle    partition  5        W512^(-(2p+1)k)
+   reorder B          cdeq_reorder    partition  46       natural k to the inverse FFT order
+   inverse FFT64      cdeq_fft_inv    partition  86       two interleaved 32-point transforms and
+                                                          a radix-2 stage, output 0, 32, 1, 33
+   synthesis          cdeq_synthesis  partition  8        two products per branch, overlap-add
+   merger             cdeq_top        east       3 (4)    four partitions to two samples per cycle
+   =================  ==============  =========  =======  ==========================================
+
+The distributor takes 6 cycles instead of 5 for the first cycle of a frame, and the
+merger 4 instead of 3 for the offsets 4j + 2 and 4j + 3. The synthesis issues sample j
+of its frame 8 + 2j cycles after its frame start.
 
 SRAM outputs are registered before any arithmetic, and products are split across
 stages, so that paths stay within about 12 to 14 logic levels at the SS corner. The
@@ -469,16 +634,34 @@ It crosses each exchange inside the partition, held from the exchange output's
 frame_start to the next exchange input's frame_start, because the hub latency is far
 below one frame.
 
+10.1 Latency and throughput
+---------------------------
+
+The bench's workload run measures one frame every 64 cycles (cycles_per_frame = 64) and
+latency_cycles = 568. The bench counts latency_cycles for every output frame whose input
+frames F - 3 to F arrived back to back without gaps, from the clk cycle that presents
+the first sample of input frame F - 3 on ``in_`` to the cycle that presents the first
+sample of the output frame on ``out_``. That output frame holds the equalized frame
+F - 3, so 568 cycles is the latency of every sample from the input port to the output
+port in a continuous stream. It is made of 192 cycles of filter-bank delay (384 samples
+at two per cycle) and 376 cycles of pipeline latency, counted from the first input
+cycle of frame F. Of these, 63 cycles bring in the rest of frame F and 313 cycles run
+from its last input cycle to the first output cycle.
+
+The value is the same for every such frame of the run. With or without gaps in
+in_valid, the bench also checks that every output frame leaves a constant number of
+cycles after the last input cycle of its frame F.
+
 11 Floorplan
 ============
 
 The block is square. Samples enter on the west edge and leave on the east, and
 AXI4-Lite is on the south. Each partition's bounding box is a square of side S with a
 square of side S/2 notched out at one corner, which gives an L. The four copies are
-mirrored as in Table 9 so that the notches form the central hub, of side S + c, where c
-is the channel between partitions.
+mirrored as in Table 15 so that the notches form the central hub, of side S + c, where
+c is the channel between partitions.
 
-.. table:: Table 9. Partition placement
+.. table:: Table 15. Partition placement
 
    ==========  ===========  ===========
    Instance    Orientation  Position
@@ -492,29 +675,54 @@ is the channel between partitions.
 11.1 Sizes
 ----------
 
-The sizes in Table 10 are estimates, derived from 54% utilization over the L, about
-0.17 um2 per cell and the macro sizes of the kit's LEF. They are the basis of the first
-layouts. The final S is derived from the first fully placed partition with scan flops,
-taps, clock tree and hold buffers in, because the swap to scan flops alone adds about
-four points of utilization. It then becomes a die-area goal.
+The side S is a multiple of 2.16 um, the common period of the rows (0.27 um, an even
+count) and of the M4 and M5 pin tracks (0.048 um), so that all four mirrored copies
+keep their rows and pins on the top's grid. S was chosen so that the utilization over
+the L after the clock tree is 54%. It was set from the width-12 estimate with scan and
+memories (8,616 um2) and the growth of 7.8% from that estimate to the clock tree with
+hold buffers that the width-14 partition showed, which gives 151.20 um (run
+part_place_03). After the clock tree the partition of run part_place_04 uses 54.1% of
+the L. The channel is a whole number of row pairs, and with it 2S + c lies 0.024 um off
+the 0.048 um track pitch, as the mirrored copies' pins need. The sizes are given in
+Table 16.
 
-.. table:: Table 10. Estimated sizes
+.. table:: Table 16. Sizes (runs part_place_04 and top_place_03)
 
-   ==============================  ==============  ====================================
-   Quantity                        Value           Derivation
-   ==============================  ==============  ====================================
-   partition cell area             4,590 um2       27,000 cells at 0.17 um2
-   partition macro area            1,302 um2       4 x 6.08 x 11.2, 2 x 8.36 x 33.6,
-                                                   2 x 8.36 x 28.0 um
-   L area                          10,912 um2      (4,590 + 1,302) / 0.54
-   side S                          about 120 um    L area = 0.75 S^2 gives 120.6 um
-   notch                           60 um           S / 2
-   channel c                       at most 10 um   limit
-   hub side                        about 130 um    S + c
-   die side                        about 250 um    2S + c
-   top cell and macro area         4,124 um2       16,000 cells at 0.17 um2 and
-                                                   4 x 8.36 x 42.0 um
-   ==============================  ==============  ====================================
+   ==============================  ==========  ====================================
+   Quantity                        Value       Derivation
+   ==============================  ==========  ====================================
+   side S                          151.20 um   70 x 2.16 um
+   notch                           75.60 um    S / 2
+   L area                          17,146 um2  0.75 S^2
+   partition macro area            1,302 um2   4 x 6.08 x 11.2, 2 x 8.36 x 33.6,
+                                               2 x 8.36 x 28.0 um
+   channel c                       9.72 um     18 row pairs, limit 10 um
+   hub side                        160.92 um   S + c
+   die side                        312.12 um   2S + c
+   bumps                           36          six per side at 50 um pitch, the
+                                               first at 31.06 um
+   ==============================  ==========  ====================================
+
+The layout results at width 12 are given in Table 17. Timing is at the SS corner with
+5% derates and 28 ps of setup uncertainty. The partition's figures are estimates,
+because the SRAM models have a typical corner only. The top's figures are estimates
+too, because they rest on the partition's abstract and clock-tree timing views, with
+ideal top clocks. The top's own clock tree and hold repair have not been run.
+
+.. table:: Table 17. Layout results at width 12
+
+   ==========================  ==============  ===========  ========  ========  ========  ==========  ========
+   Level and stage             Run             Std. cells   L util.   WNS (ps)  TNS (ps)  Hold (ps)   Overflow
+   ==========================  ==============  ===========  ========  ========  ========  ==========  ========
+   partition, placement        part_place_04   50,484       51.4%     -39.6     -225.9    +27.3       0
+   partition, clock tree       part_place_04   54,904       54.1%     -4.2      -41.6     -68.8
+   top, placement              top_place_03    11,034                 +0.1      0.0       +40.2       0
+   ==========================  ==============  ===========  ========  ========  ========  ==========  ========
+
+The placement aim for the partition is -47 ps. Its worst paths and every hold miss
+after the clock tree are on the register files' write-mask pins, where one flop drives
+64 pins along a memory's pin edge. Local mask registers beside each memory in the RTL
+are the fix, and until then those hold misses stay open (run part_place_04).
 
 11.2 Pins and placement
 -----------------------
@@ -522,12 +730,13 @@ four points of utilization. It then becomes a die-area goal.
 The partition's ports sit on its two notch edges only, and each edge carries its pins
 on one layer. The vertical notch edge uses M4 and the horizontal one M5, and S, the
 notch and the channel are chosen so that the mirror axes map those layers' tracks and
-the rows onto themselves in all four orientations. The forward exchange pins take the
-vertical edge and the inverse exchange pins the horizontal one, both on the half next
-to the reflex corner. The ``dist_`` and ``mrg_`` pins sit together at the far end of the
-horizontal edge, which faces the north or south channel mouth in every copy. The clock
-pin sits at the reflex corner, so the four partition clock pins lie at the hub's
-corners at equal distance from the tree root in its centre.
+the rows onto themselves in all four orientations. All 984 partition pins of the four
+copies lie on the top's M4 and M5 tracks (run top_place_03). The forward exchange pins
+take the vertical edge and the inverse exchange pins the horizontal one, both on the
+half next to the reflex corner. The ``dist_`` and ``mrg_`` pins sit together at the far
+end of the horizontal edge, which faces the north or south channel mouth in every copy.
+The clock pin sits at the reflex corner, so the four partition clock pins lie at the
+hub's corners at equal distance from the tree root in its centre.
 
 Inside the L, the forward path (analysis, forward FFT, reorder A) fills the arm along
 the vertical notch edge, the inverse path (reorder B, inverse FFT, synthesis) fills the
@@ -538,31 +747,61 @@ room. Every SRAM input needs 50 ps of hold at every corner, so the SRAM clock pi
 on the register tree, the launching flops sit next to the pin edge, and a strip beside
 each pin edge is kept for hold buffers.
 
-The hub holds both exchanges at its centre, the four profile SRAMs in its quadrants
-away from the corners, and the AXI slave, register block and copy engine at its south
-side. The input port registers sit in the west channel mouth and the output port
-registers in the east one. The distributor and merger run along the hub's edges to
-register stages at the north and south mouths. Signal layers are M1 to M6 in the
-partition and M1 to M7 in the top, and top signals cross partitions only on M7.
+The hub holds both exchanges at its centre and the four profile SRAMs in its quadrants
+away from the corners. The AXI slave, register block and copy engine have their
+registers in a band along the hub's south side below the profile memories. The input
+port registers sit in the west channel mouth and the output port registers in the east
+one. The distributor and merger run along the hub's edges to register stages at the
+north and south mouths. The AXI, reset and test pins sit in the south channel on M3, M5
+and M7, because the global router gives a placed partition no routing capacity over
+its L on any layer. Signal layers are M1 to M6 in the partition and M1 to M7 in the
+top, and no top signal wire crosses a partition.
 
-The partition abstract is its full bounding box with an OVERLAP obstruction describing
-the L, so that the top's placer puts hub cells in the notch. The partition's own flow
-blocks the notch for cells, rows and every layer.
+The partition abstract is its full bounding box with obstructions on M1 to M6 over
+the L and an OVERLAP obstruction describing the L. The partition's own flow blocks the
+notch for cells, rows and every layer. The kit's technology LEF leaves the OVERLAP
+layer undefined, so no tool of the flow reads that obstruction and every step takes a
+partition's whole bounding box as occupied (run top_place_01). The top's rows therefore
+come from a cross-shaped core made of the hub and the four channels, so that no top
+cell can land in a partition's L. The placement check of the top will report the
+partitions' bounding boxes over the hub's cells until sign-off reads the OVERLAP layer
+or the hub's cells are kept out of the notches.
 
 12 Power grid and IR drop
 =========================
 
 The partition grid uses M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
 power pins. In the top, M7 straps join the M8 and M9 straps to the partitions' M6 pins
-and to the hub's own grid. Bumps lie at 50 um pitch over the whole block, VDD and VSS
-alternating, and each bump feeds the M9 straps under a 16 um footprint. The bump map is
-a committed table.
+and to the hub's own grid. The memories' supply pins are M4 bars, which the M5 straps
+above them pick up. The straps are listed in Table 18.
+
+.. table:: Table 18. Power grid
+
+   =========  =====  ==============================  ==========  ===========
+   Level      Layer  Use                             Width (um)  Pitch (um)
+   =========  =====  ==============================  ==========  ===========
+   both       M1     follow-pin rails                0.018       0.54
+   both       M2     follow-pin rails                0.018       0.54
+   both       M5     straps                          0.12        5.4
+   both       M6     straps, partition power pins    0.288       5.4
+   top        M7     straps over the partitions      0.544       10.8
+   top        M8     straps under the bumps          1.6         12.5
+   top        M9     straps under the bumps          1.6         12.5
+   =========  =====  ==============================  ==========  ===========
+
+Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating. M8 and M9
+carry a VDD and a VSS strap under every bump row and column, 3.125 um either side of
+the bump's centre, and repeat every quarter of the bump pitch. Each rail therefore
+covers 1.6 um of every 12.5 um, or 12.8%, of both layers, against the 8% that the IR
+budget needs (run top_place_03). Every bump lands on an M9 strap of its own net. The
+bump map is the committed table flow/bumps.csv, made by flow/bumps.py, and the top's
+grid step checks every bump of it against the straps.
 
 Static drop is linear in current, so the limit of 3% at 1.25 times peak power is 2.4%
 at the peak workload's power, which is what sign-off measures, at the SS corner. The
-levels share it as in Table 11, because their drops add.
+levels share it as in Table 19, because their drops add.
 
-.. table:: Table 11. IR-drop budget at peak power, SS corner, 0.63 V
+.. table:: Table 19. IR-drop budget at peak power, SS corner, 0.63 V
 
    =========  =======  ==========
    Level      Share    Drop
@@ -575,11 +814,40 @@ levels share it as in Table 11, because their drops add.
 The partition's M6 straps are fed from above at every crossing, so its own drop is
 small. The top's drop is set by spreading current from one bump to the next on M9 and
 M8. Each bump of a rail serves about 5,000 um2, twice the 50 um pitch squared, which at
-the estimated 1.6 W/mm2 is about 8 mW. The M8 and M9 straps of each rail therefore cover
-at least 8% of their layer, and the drop is estimated against the bump table at
-floorplan.
+the planned 1.6 W/mm2 is about 8 mW. That power density is an estimate of the plan.
 
 Peak load is full-scale random 16QAM through the largest-dispersion profile with all
-partitions busy, with activity from the sustained testbench run. SRAM power for the
+partitions busy, with activity from the bench's workload run. SRAM power for the
 analysis is 1.2 mW per 32x46, 2.0 mW per 128x64 or 64x64 and 1.5 mW per 256x32, which
 is 12.8 mW per partition and 6.0 mW in the top.
+
+Power and static IR drop have not been measured at either level, because neither level
+has been routed and no power analysis has been run on the workload activity.
+
+13 Verification status
+======================
+
+The checks that have been run are listed in Table 20. The bench runs are workload,
+segments, gaps, runbit, switch, reset_core, reset_axi, axi_errors, parity, align and
+bist, each at both levels.
+
+.. table:: Table 20. Checks run
+
+   =================  ==========================================  ==================================================
+   Check              Command                                     Result
+   =================  ==========================================  ==================================================
+   bench              signoff run --only lock,design,bench        pass, top 15 of 15 items, partition 14 of 14
+   coverage           signoff run --only coverage                 top 99.5% of lines and 98.2% of branches,
+                                                                  partition 99.6% of lines and 97.7% of branches
+   mutants            signoff run --only mutants                  pass at both levels
+   early sign-off     signoff run --early on the placed database  pass at both levels for lock, placement (taps),
+                                                                  sdc, constrained and exceptions
+   floorplan check    scripts/check_floorplan.tcl                 pass on the placed partition (run part_place_04)
+                                                                  and top (run top_place_03), fail on its fault
+                                                                  case
+   =================  ==========================================  ==================================================
+
+Routing has not been run at either level, so routed timing with extracted parasitics,
+antennas, DRC and LVS are not yet measured. The full sign-off run, the scan shift
+simulation, the four-state reset simulation, flat timing across both levels and the
+bench and BIST on the final netlist have not been run either.
