@@ -431,6 +431,9 @@ Each reset is registered at its port and distributed as a pipelined reset that r
 every stage before the first data that follows it. The partitions receive rst_n from
 the top and register it again at their boundary. The logic behind each port therefore
 leaves reset in time to take a transfer in the first cycle after the reset is released.
+Because the reset front travels down the pipeline beside the data, output samples that
+are already past it keep leaving, with their correct values, for at most 16 cycles after
+rst_n falls.
 
 Each domain also sees the other domain's reset. The AXI slave sees the core reset
 through one register of rst_n clocked by axi_aclk. The clk domain sees the AXI reset

@@ -18,6 +18,8 @@ SWITCH_PAIRS = range(2, 21)
 FAULT_PART = 1
 FAULT_WORD = 3
 FAULT_BIT = 9
+WINDOW_FRAMES = 4
+SATURATION_PROFILE = 3
 
 
 # ---------------------------------------------------------------------------
@@ -100,6 +102,77 @@ def profile_taps(index):
 def fixed_bank(index):
     taps = profile_taps(index)
     return lambda G, tag: taps
+
+
+# ---------------------------------------------------------------------------
+# Worst-case input windows
+# ---------------------------------------------------------------------------
+def window_responses(taps, parity):
+    """Float responses of the last frame of a four-frame window to each unit input.
+
+    Input u < 512 is the real part of window sample u, and u >= 512 the imaginary part of
+    sample u - 512. Returns X (forward exchange) and Z (inverse exchange) of the last
+    frame, each shaped (partition, part, input, k). The last frame has the given parity.
+    """
+    samples = WINDOW_FRAMES * cm.FRAME
+    frames = np.zeros((2, WINDOW_FRAMES * 2 * samples, cm.FRAME))
+    for unit in range(2 * samples):
+        part, n = divmod(unit, samples)
+        frames[part, WINDOW_FRAMES * unit + n // cm.FRAME, n % cm.FRAME] = 1.0
+    frame_parity = np.tile((np.arange(WINDOW_FRAMES) - WINDOW_FRAMES + 1 + parity) % 2, 2 * samples)
+    arith = cm.Arithmetic(fixed=False)
+    _, stages = cm.process_frames(frames, taps.astype(np.float64), frame_parity, arith, keep=True)
+    last = np.arange(2 * samples) * WINDOW_FRAMES + WINDOW_FRAMES - 1
+    X = np.stack([stages["hub_fwd"][q][:, last] for q in range(cm.PARTITIONS)])
+    Z = np.stack([stages["hub_inv"][p][:, last] for p in range(cm.PARTITIONS)])
+    return X, Z
+
+
+def worst_window(response):
+    """Full-scale window whose signs follow a response, so that the value is largest."""
+    levels = np.where(response >= 0, 511, -512)
+    samples = levels[:WINDOW_FRAMES * cm.FRAME] + 1j * levels[WINDOW_FRAMES * cm.FRAME:]
+    return samples.astype(np.complex128)
+
+
+def saturation_windows(taps):
+    """Windows for the inverse exchange (last frame odd) and the tap product (last frame even)."""
+    windows = []
+    _, Z = window_responses(taps, 1)
+    for p in (0, 1):
+        k = int(np.argmax(np.abs(Z[p, 0]).sum(axis=0)))
+        for sign in (1, -1):
+            windows.append(worst_window(sign * Z[p, 0, :, k]))
+
+    # real part of X_0[k] e_k, on the real branch of a parity-0 frame
+    X, _ = window_responses(taps, 0)
+    product = X[0, 0] * taps[0, :64] - X[0, 1] * taps[1, :64]
+    gain = np.abs(product).sum(axis=0)
+    gain[1::2] = 0
+    k = int(np.argmax(gain))
+    tap_windows = [worst_window(sign * product[:, k]) for sign in (1, -1)]
+    return windows, tap_windows
+
+
+def saturation_events(report, taps):
+    """Saturations of the inverse exchange's real part and partition 0's tap product.
+
+    Counts only payload frames, by partition and sign for the exchange and by sign for the
+    tap product on the real branch, recomputing the sums that the model saturates.
+    """
+    stages = report["stages"]
+    payload = np.array([tag["payload"] for tag in report["tags"]], dtype=bool)
+    high = (1 << (cm.PACKAGE_WIDTH - 1)) - 1
+    low = -(1 << (cm.PACKAGE_WIDTH - 1))
+    exchange = {}
+    for p in range(cm.PARTITIONS):
+        total = sum(cm.rotate(stages["equalizer"][q], -p * q) for q in range(cm.PARTITIONS))
+        real = total[0][payload]
+        exchange[p] = (int(np.count_nonzero(real > high)), int(np.count_nonzero(real < low)))
+    product = cm.rnd(cm.cmul(stages["hub_fwd"][0], taps[:, None, :64]), cm.COEF_WIDTH - 1)[0]
+    product = product[payload[:, None] & cm.branch_is_real(report["parity"])]
+    tap = (int(np.count_nonzero(product > high)), int(np.count_nonzero(product < low)))
+    return exchange, tap
 
 
 # ---------------------------------------------------------------------------
@@ -277,8 +350,37 @@ def case_short():
     return case
 
 
+def case_saturation():
+    rng = np.random.default_rng(107)
+    taps = profile_taps(SATURATION_PROFILE)
+    exchange_windows, tap_windows = saturation_windows(taps)
+    samples = [full_scale_qam(6, rng)] + exchange_windows + [full_scale_qam(1, rng)] + tap_windows
+    samples.append(full_scale_qam(1, rng))
+    samples = np.concatenate(samples)
+    stream = Stream()
+    stream.mark("segment 1")
+    stream.frames(samples, prelude_frames=6)
+    stream.idle(FLUSH_CYCLES)
+    case = Case("saturation", stream, fixed_bank(SATURATION_PROFILE), SATURATION_PROFILE,
+                "Saturation of the inverse exchange and of the equalizer's tap product with "
+                "profile %d. One segment of 6 prelude frames of full-scale 16QAM, four windows "
+                "of four frames for the inverse exchange, one frame of 16QAM, two windows for "
+                "partition 0's tap product and a last frame of 16QAM. Each window drives one value "
+                "of its last frame to the largest magnitude that the input allows, so every part "
+                "of its samples is +511 or -512 with the sign of that value's response to it. "
+                "The exchange windows aim at the real part of the inverse exchange's output to "
+                "partitions 0 and 1 at the subchannel of largest gain, in both signs, and the tap "
+                "windows at the real part of X_0[k] e_k on the real branch."
+                % SATURATION_PROFILE,
+                ["Load profile %d, select it while the datapath is stopped and drained, and set "
+                 "RUN before the first line." % SATURATION_PROFILE])
+    case.saturation_taps = taps
+    return case
+
+
 CASE_BUILDERS = {"workload": case_workload, "segments": case_segments, "gaps": case_gaps,
-                 "runbit": case_runbit, "switch": case_switch, "short": case_short}
+                 "runbit": case_runbit, "switch": case_switch, "short": case_short,
+                 "saturation": case_saturation}
 
 
 def build_case(name):
@@ -320,8 +422,25 @@ def write_lines(path, header, lines):
         handle.write("\n".join(header + lines) + "\n")
 
 
+def describe_saturations(case, report):
+    """Adds the saturation counts to the purpose, and fails when a window misses its target."""
+    exchange, tap = saturation_events(report, case.saturation_taps)
+    missing = ["partition %d" % p for p, counts in exchange.items() if 0 in counts]
+    if 0 in tap:
+        missing.append("tap product")
+    if missing:
+        raise RuntimeError("%s: no saturation in both directions for %s" % (case.name, ", ".join(missing)))
+    case.purpose += (" In payload frames the model finds %d saturations of the inverse exchange's real "
+                     "part, upward and downward in every partition, and %d of partition 0's tap "
+                     "product on the real branch, %d upward and %d downward."
+                     % (sum(sum(counts) for counts in exchange.values()), sum(tap), tap[0], tap[1]))
+
+
 def write_case(directory, case, summary):
-    rows, report = cm.block_model(case.model_cycles, case.taps_for_frame)
+    rows, report = cm.block_model(case.model_cycles, case.taps_for_frame,
+                                  keep=hasattr(case, "saturation_taps"))
+    if hasattr(case, "saturation_taps"):
+        describe_saturations(case, report)
     count = len(case.cycles["valid"])
     write_lines(os.path.join(directory, case.name + ".in.hex"),
                 banner(case.name + ".in.hex", "input cycles, generated by model/make_cases.py"),
@@ -490,7 +609,7 @@ def main(argv):
         case = build_case(name)
         write_case(args.out, case, summary)
         item = summary[-1]
-        print("%-9s %6d input lines, %3d frames, outputs %s, errors %s" % (
+        print("%-10s %6d input lines, %3d frames, outputs %s, errors %s" % (
             name, item["cycles"], item["frames"], item["outputs"] if len(item["outputs"]) < 3
             else "%d files of %s lines" % (len(item["outputs"]), sorted(set(item["outputs"].values()))),
             dict(item["errors"]) or "none"))
