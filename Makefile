@@ -9,21 +9,26 @@ JOBS        ?= 4
 MUTANT_JOBS ?= 8
 CHECK_DIR   := build/check
 
-.PHONY: check model-check lock bench coverage mutants flow-check early
+.PHONY: check verify layout model-check lock bench coverage mutants flow-check early
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Everything a landing must pass. A sign-off run passes here only with the
 # verdict PARTIAL, which --only and --early give when every check they ran
-# passed.
-check: model-check lock bench coverage mutants flow-check early
+# passed. The simulation chain and the layout chain are independent, so
+# 'make -j 2 check' runs them side by side.
+check: verify layout
 	@echo "CHECK PASS"
+
+verify: model-check lock bench coverage mutants
+
+layout: flow-check early
 
 model-check:
 	$(PYTHON) model/check_model.py
 
-lock:
+lock: model-check
 	$(SIGNOFF) lock
 
 $(CHECK_DIR):
@@ -37,15 +42,15 @@ define run_only
 	grep -q "^SIGNOFF PARTIAL" $(CHECK_DIR)/$(1)_$(3).log
 endef
 
-bench: | $(CHECK_DIR)
+bench: | $(CHECK_DIR) lock
 	$(call run_only,part,lock$(comma)design$(comma)bench,bench,$(JOBS))
 	$(call run_only,top,lock$(comma)design$(comma)bench,bench,$(JOBS))
 
-coverage: | $(CHECK_DIR)
+coverage: | $(CHECK_DIR) bench
 	$(call run_only,part,coverage,coverage,$(JOBS))
 	$(call run_only,top,coverage,coverage,$(JOBS))
 
-mutants: | $(CHECK_DIR)
+mutants: | $(CHECK_DIR) coverage
 	$(call run_only,part,mutants,mutants,$(MUTANT_JOBS))
 	$(call run_only,top,mutants,mutants,$(MUTANT_JOBS))
 
@@ -54,7 +59,7 @@ flow-check: build/part/place.odb
 	LEVEL=part DB=build/part/place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	$(MAKE) check-floorplan-fault
 
-early: build/part/place.odb build/top/synth.v | $(CHECK_DIR)
+early: build/part/place.odb build/top/synth.v | $(CHECK_DIR) flow-check
 	$(SIGNOFF) run signoff/cdeq_part.toml --early build/part/place.odb --out $(CHECK_DIR)/part_early \
 	    -j $(JOBS) > $(CHECK_DIR)/part_early.log 2>&1 || true
 	cat $(CHECK_DIR)/part_early.log
