@@ -95,7 +95,8 @@
     "fakeram_32x46",
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "cdeq_part"
   ],
   "platform": "asap7",
   "flow": {

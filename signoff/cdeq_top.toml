@@ -38,3 +38,11 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 workload = "test=workload"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
+
+# ---------------------------------------------------------------------------
+# Hardened partition
+# ---------------------------------------------------------------------------
+# Simulated as its RTL at this level. Its abstract, timing views and GDS join
+# this entry once the partition is routed.
+[[macro]]
+name = "cdeq_part"
