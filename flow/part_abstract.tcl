@@ -24,8 +24,8 @@ puts $lef [format "    SIZE %.3f BY %.3f ;\n    SYMMETRY X Y ;" $side $side]
 # ---------------------------------------------------------------------------
 foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
     set term      [$block findBTerm $bterm]
-    set direction [string map {INOUT INOUT INPUT INPUT OUTPUT OUTPUT} [$term getIoType]]
-    set use       [string map {POWER POWER GROUND GROUND SIGNAL SIGNAL CLOCK CLOCK} [$term getSigType]]
+    set direction [$term getIoType]
+    set use       [$term getSigType]
     if {$bterm eq "clk"} {
         set use CLOCK
     }

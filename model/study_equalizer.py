@@ -268,7 +268,7 @@ def study(seed, quick=False):
         10 * np.log10(np.mean(np.abs(2 * x_unit) ** 2) / 2 / (1 / 12.0))))
     emit()
     emit("  Saturations at W = 14 for full-scale stress inputs through profile 3")
-    emit("  %-40s %10s %10s" % ("input", "contract", "proposed"))
+    emit("  %-40s %10s %10s" % ("input", "package", "proposed"))
     for label, stress in stress_inputs(frames):
         counts = []
         for shifts in (None, PROPOSED_SHIFTS):
@@ -276,7 +276,7 @@ def study(seed, quick=False):
             counts.append(sum(arith.saturations.values()))
         emit("  %-40s %10d %10d" % (label, *counts))
     emit()
-    emit("  Saturation events per stage at W = 14 with the contract shifts")
+    emit("  Saturation events per stage at W = 14 with the package shifts")
     emit("  %-24s %10s %10s" % ("stage", "events", "checked"))
     for stage, events, count in saturation_rows:
         emit("  %-24s %10d %10d" % (stage, events, count))
