@@ -7,8 +7,9 @@ Run verify_01: bench, coverage and mutants at width 12
 =====================================================
 
 The sign-off command's function checks were run on both configurations at
-TRANSFORM_WIDTH = 12, each with its own output folder and four or six
-threads. The bench has eleven runs and the partition is tested in place as
+TRANSFORM_WIDTH = 12 by ``make -j 2 check`` on a clean clone of commit
+372dcab, with four threads for the bench and coverage and eight for the
+mutants. The bench has eleven runs and the partition is tested in place as
 dut.u_part0 to dut.u_part3.
 
 .. table:: Table 1. Function checks
@@ -17,8 +18,8 @@ dut.u_part0 to dut.u_part3.
    Check       cdeq_top                  cdeq_part
    ==========  ========================  ========================
    bench       PASS, 15 of 15 items      PASS, 14 of 14 items
-   coverage    99.5% lines, 98.2% br.    99.6% lines, 97.7% br.
-   mutants     PASS, 46 caught           PASS
+   coverage    99.6% lines, 98.4% br.    99.7% lines, 98.0% br.
+   mutants     29 of 30, 18 of 20        29 of 30, 18 of 20
    ==========  ========================  ========================
 
 The workload run printed ``FIGURE cycles_per_frame 64`` and a latency of 568

@@ -15,9 +15,10 @@ review findings with the tests that cover them.
 ## Targets and results
 
 The table compares the specification's targets with the latest measurements. Layout
-figures come from runs on commit 2c62e29 and the bench, coverage and mutation figures
-from commit 62f1631 (both at TRANSFORM_WIDTH = 12); runs/runs.csv lists every layout run.
-Figures that rest on the typical-only SRAM timing views are estimates.
+figures come from runs on commit 2c62e29, and the bench, coverage and mutation figures
+from the `make -j 2 check` run on a clean clone of commit 372dcab (both at
+TRANSFORM_WIDTH = 12); runs/runs.csv lists every layout run. Figures that rest on the
+typical-only SRAM timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,8 +32,8 @@ Figures that rest on the typical-only SRAM timing views are estimates.
 | SLVT share | at most 32% of cells | 9.4% after synthesis | synth_01 |
 | Exchange latency | at most 5 cycles each way | 4 cycles each way by design (hub input, butterfly and output registers) | RTL |
 | Equalization | profile of largest dispersion | -23.9 dB against an ideal compensator at 420 ps/nm | model study |
-| Coverage | 90% of lines and branches | top 99.5% / 98.2%, partition 99.6% / 97.7% | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | signoff mutants |
+| Coverage | 90% of lines and branches | top 99.6% / 98.4%, partition 99.7% / 98.0% | signoff coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 at each level | signoff mutants, runs/verify_01.rst |
 | Static IR drop | 3% at 1.25 x peak power | not measured yet | |
 | Sign-off | SIGNOFF PASS at both levels | not run yet | |
 
