@@ -2,9 +2,9 @@
 .. verify_01.rst: bench, coverage and mutants at width 12
 .. ---------------------------------------------------------------------------
 
-=====================================================
+======================================================
 Run verify_01: bench, coverage and mutants at width 12
-=====================================================
+======================================================
 
 The sign-off command's function checks were run on both configurations at
 TRANSFORM_WIDTH = 12 by ``make -j 2 check`` on a clean clone of commit
