@@ -38,5 +38,10 @@ report_stage groute $report_dir
 # Detailed routing
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-
 write_db $build_dir/route.odb
+
+# ---------------------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage route $report_dir

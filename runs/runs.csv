@@ -23,3 +23,4 @@ part-place-04-gain,part,placement,12,59439,10060,151.20,58.7,-6.1,-103.3,32.1,0,
 part-place-04,part,placement,12,50484,8815,151.20,51.4,-39.6,-225.9,27.3,0,,part_place_04
 part-cts-03,part,clock tree,12,54904,9275,151.20,54.1,-4.2,-41.6,-68.8,,,part_place_04
 top-place-07,top,placement,12,11034,,312.12,,0.1,0.0,40.2,0,,top_place_03
+part-route-01,part,routing,12,54904,9275,151.20,54.1,27.7,0.0,-35.9,0,0,part_route_01
