@@ -110,7 +110,8 @@ include flow/handoff.mk
 .PHONY: signoff signoff-part signoff-top flat-timing handoff
 
 signoff: signoff-part signoff-top flat-timing scan-flush scan-isolation own-checks check-top-placement check-top-placement-fault \
-         check-floorplan check-floorplan-top-fault ir-map-fault grid-estimate-fault handoff-timing-fault
+         check-floorplan check-floorplan-top-fault ir-map-fault grid-estimate-fault handoff-timing-fault \
+         check-nested-pins check-nested-pins-fault
 	$(MAKE) --no-print-directory handoff
 	@echo "SIGNOFF TARGETS DONE"
 

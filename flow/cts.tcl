@@ -48,13 +48,25 @@ foreach inst [$block getInsts] {
 # M5 carries the trunks: the platform's average clock wire is twice as
 # resistive and overstates the insertion delay. Leaf clusters are kept small
 # and short, since wide ones broke the 60 ps clock-pin slew at TT.
+#
+# At the top the builder would keep its buffers off placed macros, and each
+# partition's bounding box covers its notch of the hub as well as its L: every
+# buffer of the top's trees then stood in the channels, and leaf nets ran up
+# to 110 um to their registers, which broke the clock-pin slew at TT (128 ps
+# at 49 pins, run signoff_06). There the buffers are placed where the tree
+# wants them and legalized into the hub's rows with the partitions as cover.
 set_wire_rc -clock -layer M5
+set obstructions {}
+if {$level eq "top"} {
+    set obstructions -no_obstruction_aware
+}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    {*}$obstructions
 
 proc ungated {net} {
     while {1} {

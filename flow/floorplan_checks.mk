@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# floorplan_checks.mk: fault case of the top's floorplan check
+# floorplan_checks.mk: top floorplan fault case, nested memory pins
 # ---------------------------------------------------------------------------
 # The top's floorplan check must fail on a copy of the placed top whose
 # partition abstract reaches M7 and the notch, whose M6 obstruction over one
@@ -20,3 +20,27 @@ check-floorplan-top-fault: build/top/place.odb
 	grep -q "FAIL  samples in the west mouth" $(TOP_FLOORPLAN_FAULT)_check.log
 	grep -q "FAIL  top blocks M6 over every partition" $(TOP_FLOORPLAN_FAULT)_check.log
 	grep -q "FAIL  south pins in global-route columns clear of the M7 straps" $(TOP_FLOORPLAN_FAULT)_check.log
+
+# ---------------------------------------------------------------------------
+# Top DRC markers on nested memory pins
+# ---------------------------------------------------------------------------
+# The top's DRC draws the partitions' memories without their pins, so the
+# partition's via pads on those pins read as M4 width and spacing markers.
+# The check passes when every marker of a failing rule lies on a pin of a
+# memory inside a partition. Its fault case adds one marker in the hub, away
+# from every memory.
+.PHONY: check-nested-pins check-nested-pins-fault
+
+NESTED_PINS_REPORT  ?= $(OWN_CHECK_TOP_REPORT)
+NESTED_PINS_MARKERS ?= build/signoff/cdeq_top/drc/violations.txt
+NESTED_PINS_CASE    := tests/cases/nested_pins_hub_marker
+NESTED_PINS_INPUTS  := --top-def build/top/final.def --part-def build/part/final.def --lef-dir $(PLATFORM_DIR)/lef
+NESTED_PINS_VERDICT := ^nested_pins: FAIL 1 of 2 markers on no M4 pin .* first M4.W.3 120.000 150.000 120.024 150.096
+
+check-nested-pins:
+	$(PYTHON) scripts/check_nested_pins.py --report $(NESTED_PINS_REPORT) --markers $(NESTED_PINS_MARKERS) \
+	    $(NESTED_PINS_INPUTS)
+
+check-nested-pins-fault: | $(OWN_CHECK_DIR)
+	$(call expect_fail,nested_pins,$(PYTHON) scripts/check_nested_pins.py --report $(NESTED_PINS_CASE)/report.json \
+	    --markers $(NESTED_PINS_CASE)/violations.txt $(NESTED_PINS_INPUTS),$(NESTED_PINS_VERDICT))

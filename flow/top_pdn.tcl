@@ -150,6 +150,112 @@ foreach net {VDD VSS} {
 puts "grid: $removed_straps M7 strap pieces and $removed_vias vias taken out within the hub's width"
 
 # ---------------------------------------------------------------------------
+# Rails cut at the profile memories
+# ---------------------------------------------------------------------------
+# The rows run on under each profile memory, and so did the M1 and M2 rails,
+# into its M1 to M4 obstructions (8 shorts, one for each rail net and memory,
+# run signoff_06). pdngen drops a rail piece that lies wholly inside a
+# partition's bounding box, so the rails are cut here instead: across the
+# memory and its halo, each rail and its M1 to M2 via bar become a piece on
+# either side, and the via stacks to M5 on the removed part go with it.
+set halo  [to_dbu $macro_row_halo]
+set cut_rails 0
+set cut_stacks 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $top_macros} {
+        continue
+    }
+    set box   [$inst getBBox]
+    set left  [expr {[$box xMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set low   [expr {[$box yMin] - $halo}]
+    set high  [expr {[$box yMax] + $halo}]
+    foreach net {VDD VSS} {
+        set stacks {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {[$shape getWireShapeType] ne "FOLLOWPIN" || $y <= $low || $y >= $high
+                    || [$shape xMax] <= $left || [$shape xMin] >= $right} {
+                    continue
+                }
+                set pieces {}
+                if {[$shape xMin] < $left} {
+                    lappend pieces [list [$shape xMin] $left]
+                }
+                if {[$shape xMax] > $right} {
+                    lappend pieces [list $right [$shape xMax]]
+                }
+                if {[$shape isVia]} {
+                    set bar    [$shape getBlockVia]
+                    set params [$bar getViaParams]
+                    set pitch  [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+                    set extra  [expr {[$params getXCutSize] + [$params getXTopEnclosure] * 2 - $pitch}]
+                    foreach piece $pieces {
+                        lassign $piece x1 x2
+                        set cuts [expr {($x2 - $x1 - $extra - 2 * [$params getXTopEnclosure]) / $pitch}]
+                        if {$cuts < 1} {
+                            continue
+                        }
+                        set name "[$bar getName]_cut_$cuts"
+                        set via [$block findVia $name]
+                        if {$via eq "NULL"} {
+                            $params setNumCutCols $cuts
+                            set via [odb::dbVia_create $block $name]
+                            $via setViaGenerateRule [$bar getViaGenerateRule]
+                            $via setViaParams $params
+                        }
+                        odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] $y FOLLOWPIN
+                    }
+                } else {
+                    foreach piece $pieces {
+                        lassign $piece x1 x2
+                        odb::dbSBox_create $swire [$shape getTechLayer] $x1 [$shape yMin] $x2 [$shape yMax] FOLLOWPIN
+                    }
+                    incr cut_rails
+                }
+                odb::dbSBox_destroy $shape
+            }
+        }
+        # Stacks from a removed rail part to M5, and their M3 patches
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] || [lindex [via_layers $shape] 0] ne "M2"} {
+                    continue
+                }
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {$x > $left && $x < $right && $y > $low && $y < $high} {
+                    lappend stacks [list $x $y]
+                }
+            }
+        }
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} {
+                    set layer [lindex [via_layers $shape] 0]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni {M2 M3 M4}} {
+                    continue
+                }
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                foreach stack $stacks {
+                    if {abs($x - [lindex $stack 0]) <= 1 && abs($y - [lindex $stack 1]) <= 1} {
+                        odb::dbSBox_destroy $shape
+                        incr cut_stacks
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+puts "grid: $cut_rails rail pieces and $cut_stacks via stack shapes cut at the profile memories"
+
+# ---------------------------------------------------------------------------
 # Supply pins on the bumps
 # ---------------------------------------------------------------------------
 # pdngen leaves pins where the straps meet the die's edge. The block is fed
