@@ -155,22 +155,22 @@ bench's sustained workload run: full-scale random 16QAM through the largest-disp
 profile with all four partitions busy. The SRAMs are counted at the kit Liberty's
 power plus the specification's 1.2 mW for each 32x46, 2.0 mW for each 128x64 or
 64x64 and 1.5 mW for each 256x32 memory, so the memories' share is pessimistic. The
-latest figures are given in Table 6, each with its run. The top has not been signed
-off on its new grid, so its drop is the grid stage's estimate.
+latest figures are given in Table 6, each with its run. The top's figures come from
+its sign-off after the first round of its ECO stage.
 
 .. table:: Table 6. Power and static IR drop at peak load, SS corner, 0.63 V
 
    ==================================================  ==============  =======================
    Quantity                                            Figure          Run
    ==================================================  ==============  =======================
-   block power at peak workload (mW)                   358.9           signoff_01 (first pass)
-   one partition at peak workload (mW)                 80.1            signoff_04
-   current in each rail (A)                            0.570           signoff_01 (first pass)
-   top drop on VDD, share 2.0% (%)                     1.80, estimate  top_grid_01
-   top drop on VSS, share 2.0% (%)                     1.90, estimate  top_grid_01
-   partition drop on VDD, share 0.4% (%)               0.329           signoff_04
-   partition drop on VSS, share 0.4% (%)               0.376           signoff_04
-   both levels at 1.25 times peak power, limit 3% (%)  open            checks/ir_sum.py
+   block power at peak workload (mW)                   347.1           signoff_07
+   one partition at peak workload (mW)                 80.1            signoff_05
+   current in each rail (A)                            0.551           signoff_07
+   top drop on VDD, share 2.0% (%)                     0.984           signoff_07
+   top drop on VSS, share 2.0% (%)                     1.126           signoff_07
+   partition drop on VDD, share 0.4% (%)               0.329           signoff_05
+   partition drop on VSS, share 0.4% (%)               0.376           signoff_05
+   both levels at 1.25 times peak power, limit 3% (%)  1.88            checks/ir_sum.py
    ==================================================  ==============  =======================
 
 The drop limit of 3% per rail at 1.25 times peak power is 2.4% at peak power, because
@@ -208,25 +208,24 @@ edges.
 Inside the block the core clock's tree starts with a delay chain, so that the top's
 registers are clocked together with the partitions' registers, which sit behind the
 partitions' own trees. The AXI clock's tree is small and gets a chain of buffers at
-its root for the difference of the two clocks' mean register arrivals (30 buffers for
-516.8 ps in run top_cts_01), so the registers of both clocks are clocked together. As
-designed, the core clock reaches the top's registers about 700 ps after its pin at SS
-(Colac-CDEQ Specification, Section 11.3). The chip's tree sees the mean insertion
-delays of Table 8, from the first full pass (run signoff_01). The range over every
+its root for the difference of the two clocks' mean register arrivals (24 buffers for
+416.3 ps in run top_route_06), so the registers of both clocks are clocked together.
+The core clock reaches the top's registers 524 ps after its pin at SS on average (run
+signoff_07). The chip's tree sees the mean insertion delays of Table 8. The range over every
 register and SRAM clock pin of the flat design comes from the hand-off timing reports
 of the rebuilt top and is not given yet.
 
-.. table:: Table 8. Mean insertion delay at the top's registers, run signoff_01
+.. table:: Table 8. Mean insertion delay at the top's registers, run signoff_07
 
    ========  ======  ===========================
    Clock     Corner  Mean at the top's registers
    ========  ======  ===========================
-   clk       SS      627.9 ps
-   clk       TT      469.9 ps
-   clk       FF      381.7 ps
-   axi_aclk  SS      635.2 ps
-   axi_aclk  TT      478.6 ps
-   axi_aclk  FF      391.4 ps
+   clk       SS      524.1 ps
+   clk       TT      395.9 ps
+   clk       FF      324.5 ps
+   axi_aclk  SS      554.2 ps
+   axi_aclk  TT      417.8 ps
+   axi_aclk  FF      342.4 ps
    ========  ======  ===========================
 
 The port budgets of Section 9 count from the mean clock arrival at the block's
@@ -484,6 +483,8 @@ abstract, and are estimates. They are listed in Table 14.
                                     pessimistic.
    top placement and macro overlap  Read with each partition's whole bounding box as
    in sign-off                      occupied (Section 13).
+   top DRC over the partitions'     Drawn without the memories' pins, so the via pads
+   memories                         on those pins read as M4 markers (Section 13).
    ===============================  ==================================================
 
 13 Sign-off status and known limits
@@ -506,10 +507,15 @@ project standing in. They are listed in Table 15.
    cdeq_top:macros:overlap   reads the same bounding boxes as overlaps  scripts/check_top_placement.tcl, as
                              between the partitions and the hub's       above
                              cells and memories
+   cdeq_top:drc:rule/M4.W.3  draws the top's own memories as their LEF  scripts/check_nested_pins.py: every
+   cdeq_top:drc:rule/M4.S.2  pins, but the memories inside the          marker of a failing rule lies on an M4
+                             partition as empty cells, so the           pin of a memory inside a partition.
+                             partition's via pads on their M4 pins      It fails on a marker placed in the
+                             read as width and spacing markers          hub.
    ========================  =========================================  =======================================
 
-The other open items are the rows of signoff/pending, each with its figure. The top's
-rows there still carry the first full pass's figures.
+The other open items are the rows of signoff/pending, each with its figure, from the
+top's sign-off after the first round of its ECO stage (run signoff_07).
 
 These limits are known besides the open items:
 
@@ -520,8 +526,6 @@ These limits are known besides the open items:
   the first, and are the figures to use for the chip.
 - The port budgets count from the mean clock arrival at the block's registers, so the
   chip must clock its facing registers as described in Section 5.
-- The ECO stage that repairs the routed databases did not converge in its detailed
-  routing (run part_eco_01), so the final databases are those of the routing stage.
 - The block's Liberty covers func mode only. Scan shift is timed in the hand-off
   reports, not in the model.
 - The scan flush simulation runs without delays and with the memories as black boxes,

@@ -140,8 +140,8 @@ if {$step eq "extract"} {
 # ---------------------------------------------------------------------------
 if {$step eq "judge"} {
     read_db $::env(ECO_DB)
-    load_timing
     read_parasitics $::env(ECO_SPEF)
+    load_timing
     set hold [sta::worst_slack -min]
     # Setup with scan_en and test_mode low, as the func mode reads it; the
     # scan flops' SI setup checks stay timed there, since the cells' Liberty
@@ -272,10 +272,15 @@ if {$step eq ""} {
 # ---------------------------------------------------------------------------
 # Repair of ECO_DB (step repair)
 # ---------------------------------------------------------------------------
+# The ports' SDC takes as its reference the register at the mean clock
+# arrival when it is read, so the extraction is read first, as the sign-off
+# reads it. Read after it, the reference came from wires without parasitics,
+# and a 9.1 ps miss of the output budget at out_q0[0] went unseen (runs
+# top_eco_06 and signoff_07).
 read_db $::env(ECO_DB)
+read_parasitics $::env(ECO_SPEF)
 load_timing
 set block [ord::get_db_block]
-read_parasitics $::env(ECO_SPEF)
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -315,11 +320,42 @@ if {$corner eq "SS"} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
-# Legalization moves only new and resized cells.
+# Endpoints that hold repair leaves (RSZ-0064) get buffers at their own pins.
+# repair_timing would not split a driver whose other loads have little setup
+# slack: a scan hop into ix_in_re[9] SI stayed at -8.8 ps at SS and -19.8 ps
+# at FF (run top_eco_06). Each pass adds one buffer at every pin still under
+# the limit.
+set hold_patches 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+                          -slack_max [expr {$hold_limit - 0.001}]] {
+        set pin [$path_end pin]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        lappend pins [get_full_name $pin]
+    }
+    if {[llength $pins] == 0} {
+        break
+    }
+    foreach pin [lsort -unique $pins] {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name eco_hold_${corner}_$hold_patches -net_name eco_hold_net_${corner}_$hold_patches
+        incr hold_patches
+    }
+    estimate_parasitics -placement
+}
+puts "eco: $hold_patches buffers at hold endpoints that repair_timing left"
+
+# Legalization moves only new, resized and moved cells. The setup repair
+# can move a cell it swaps onto another (run top_eco_06, XOR2x2 _09704_
+# onto _14368_), so a cell stays in place only where it was.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $cells_before $name] 0] eq [$inst getLocation] &&
         [lindex [dict get $cells_before $name] 2] eq [footprint [$inst getMaster]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -52,3 +52,7 @@ part-eco-05,part,eco,12,,,151.20,,14.1,0.0,9.3,,0,part_eco_05
 top-place-11,top,placement,12,,,312.12,,0.1,0.0,12.9,0,,top_route_05
 top-cts-04,top,clock tree,12,,,312.12,,-2.2,,-25.6,,,top_route_05
 top-route-05,top,routing,12,,,312.12,,-14.1,,-14.6,0,2,top_route_05
+top-place-12,top,placement,12,,,312.12,,0.1,0.0,12.9,0,,top_route_06
+top-cts-05,top,clock tree,12,,,312.12,,-5.9,,-38.5,,,top_route_06
+top-route-06,top,routing,12,,,312.12,,-4.0,,-5.0,0,0,top_route_06
+top-eco-06,top,eco,12,,,312.12,,4.8,,-19.8,,0,top_eco_06

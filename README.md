@@ -10,10 +10,10 @@ memories. The design is in ASAP7 with 36 SRAMs. doc/specification.rst describes 
 doc/interface.rst gives every port and register, and doc/design_review.rst keeps the
 review findings with the tests that cover them.
 
-![Routed top (run top_route_05) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
+![Routed top (run top_eco_06, round 1) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
 
-The picture shows the whole routed top of run top_route_05, before its ECO stage, with
-the partition of run part_eco_05 drawn into each copy.
+The picture shows the whole routed top after the first round of its ECO stage (run
+top_eco_06), with the partition of run part_eco_05 drawn into each copy.
 
 ## RTL freeze
 
@@ -35,69 +35,77 @@ hold-fixed partition (run part-cts-04, 54.1%) is the locked die-area goal:
 The table compares the specification's targets with the latest measurements. The
 partition's figures come from run signoff_05, whose verdict is SIGNOFF PASS, on the
 database that a clean build folder gave with the flow of commit 704c801 (runs
-part_route_05 and part_eco_05). The top's figures come from run signoff_06, on the top
-that the flow of commit 8fd1694 routed (run top_route_05) without its ECO stage, and
-from the flat timing of both runs. runs/signoff.csv and runs/runs.csv hold the figures,
-and runs/*.rst the records. SRAM paths and power rest on typical-only views and are
-estimates.
+part_route_05 and part_eco_05). The top's figures come from run signoff_07, on the top
+that the flow of commit e7482a4 routed (run top_route_06) after the first round of its
+ECO stage (run top_eco_06), and from the flat timing of both runs. runs/signoff.csv and
+runs/runs.csv hold the figures, and runs/*.rst the records. SRAM paths and power rest on
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +14.1 ps; top -14.1 ps on one scan hop in the hub (2 endpoints), no other miss | signoff_05; signoff_06 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | partition +16.9 / +14.4 / +9.3 ps; top -12.5 / -8.6 / -14.6 ps before its ECO | signoff_05; signoff_06 |
-| Flat timing | setup at SS and hold at FF across both levels | func SS setup -14.1 ps, func FF hold -14.6 ps, shift FF hold -7.9 ps, shift SS setup +4,769.5 ps | scripts/flat_timing.tcl on signoff_05 and signoff_06 |
+| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +14.1 ps; top: every path into a register met, one output budget missed by 9.1 ps (out_q0[0]) | signoff_05; signoff_07 |
+| Hold | 8 ps uncertainty, at SS, TT and FF | partition +16.9 / +14.4 / +9.3 ps; top -8.8 / -16.5 / -19.8 ps on one scan hop (2 endpoints at FF) | signoff_05; signoff_07 |
+| Flat timing | setup at SS and hold at FF across both levels | func SS setup -13.6 ps (out_q0[0]), func FF hold -19.9 ps (the same scan hop), shift FF hold +9.3 ps, shift SS setup +4,722.1 ps | scripts/flat_timing.tcl on signoff_05 and signoff_07 |
 | Throughput | 64 cycles per 128-sample frame | 64 (latency 568 cycles) | signoff_05 bench |
 | Partition cells | about 27,000, ceiling 54,000 | 49,141 synthesized, 53,592 placed after the ECO | synth_01, signoff_05 |
 | Top cells | about 16,000 | 9,845 synthesized | synth_01 |
 | Partition utilization | 54% over the L | 53.3% after the ECO (side 151.20 um) | checks/utilization.tcl on part_eco_05 |
 | Channels | at most 10 um | 9.72 um (die 312.12 um) | scripts/check_floorplan.tcl |
-| SLVT share | at most 32% of cells | partition 9.1%, top 4.4% | checks/slvt.py on part_eco_05 and top_route_05 |
-| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py on part_eco_05 and top_route_05 |
-| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan on the netlists of part_eco_05 and top_route_05 |
+| SLVT share | at most 32% of cells | partition 9.1%, top 4.6% | checks/slvt.py on part_eco_05 and top_eco_06 |
+| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py on part_eco_05 and top_eco_06 |
+| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan on the netlists of part_eco_05 and top_eco_06 |
 | Equalization | profile of largest dispersion | -23.9 dB against an ideal compensator at 420 ps/nm | model study |
 | Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | signoff_05; signoff_01 |
 | Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | signoff_04, verify_02 |
-| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.930% (VDD) and 0.986% (VSS); sum 1.70% at 1.25 x peak | signoff_05; signoff_06; checks/ir_sum.py |
-| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 128.3 ps at 49 of 2,398 pins | signoff_05; signoff_06 |
-| Port skew | 47 ps (5% of the period) | partition 14.4 ps | signoff_05 |
-| Power | (peak workload) | partition 80.1 mW | signoff_05 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL before its ECO | signoff_05; signoff_06 |
+| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.984% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | signoff_05; signoff_07; checks/ir_sum.py |
+| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 110.3 ps at 10 of 2,398 pins (AXI slave) | signoff_05; signoff_07 |
+| Port skew | 47 ps (5% of the period) | partition 14.4 ps; top 11.4 ps (clk), 25.2 ps (axi_aclk, limit 94 ps) | signoff_05; signoff_07 |
+| Power | (peak workload) | partition 80.1 mW; block 347.1 mW | signoff_05; signoff_07 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL | signoff_05; signoff_07 |
 
 ## Status
 
-The design is not signed off: the partition is, the top is not.
+The design is not signed off: the partition is, the top is not. The figures above come
+from commit e7482a4's flow and the runs named in the table; this README is part of the
+commit that records them.
 
 Closed: the specification and bit-exact model, the full RTL of both levels at width 12
 (frozen), the self-checking testbench with eleven runs that pass at both levels, SDC for
-the func and shift modes of both levels, and the flow from RTL to GDS at both levels.
-The partition was rebuilt from an empty build folder by make and passes its sign-off
-again (run signoff_05). The top's south pins stand in the global router's tile columns
-that no M7 strap touches, with their port buffers in the hub above them, so the top
-routes globally in 40 s with no overflow (37 minutes and 12 overflows before). The top is
-placed, given its tree and routed on the views of the routed partition while the
-partition's ECO runs, and its ECO stage reads the final views. The scan ports have
-setup-only false paths in func mode, proved by tb/scan/scan_isolation.py, and shift mode
-times them. The top's grid meets its share of the drop budget (0.99% against 2.0%),
-and its LVS is clean. CI runs `make -j 8 check` in 14 minutes.
+the func and shift modes of both levels, and the flow from RTL to GDS at both levels,
+ECO stages included. The partition was rebuilt from an empty build folder by make and
+passes its sign-off (run signoff_05). The top routes globally in 43 s with no overflow
+and in detail with no violation (run top_route_06); its routing has no short and no rule
+violation, its LVS is clean, every signal pin meets the slew limit, every path into a
+register meets setup, the port skew is met on both clocks, and its grid meets its share
+of the drop budget (1.13% against 2.0%). The scan ports have setup-only false paths in
+func mode, proved by tb/scan/scan_isolation.py, and shift mode times them. CI runs
+`make -j 8 check` in about 14 minutes.
 
 Open (signoff/pending holds each miss with its figure):
 
-- The top's ECO stage has not run on the current top, so its hold (-14.6 ps at FF), one
-  scan hop's setup (-14.1 ps) and 7 slew pins at SS are still open (run signoff_06).
-- The top's routing left 2 M6 violations at two south pins by the south channel's wall
-  (the floorplan now keeps pins away from the walls), and the top's M2 rails short the
-  four profile memories' M2 obstructions at 8 places.
-- The top's clock-pin slew is 128.3 ps at TT against 60 ps at 49 pins, and the DRC deck
-  finds 20 M4 spacing and 2,916 M4 width markers in the top cell, not yet read.
-- A clean `make signoff` in one command has not been run: in this build the top's
-  final database came from its routing stage.
+- Top hold: one scan hop into ix_in_re[9] SI misses by 8.8, 16.5 and 19.8 ps at SS, TT
+  and FF, and a second one by 6.0 ps at FF (run signoff_07).
+- Top output budget: out_q0[0] misses by 9.1 ps at SS (flat timing 13.6 ps).
+- The ECO stage now reads the extraction before the ports' SDC, legalizes cells that its
+  repair moved, and buffers hold endpoints that repair_timing leaves (run top_eco_06).
+  Its second round on the top was still routing when these figures were taken.
+- Top clock-pin slew: 110.3 ps at TT against 60 ps at 10 of 2,398 pins, the AXI slave's
+  and register block's registers, which the small trees of those clocks drive from
+  branch buffers near the hub's centre. The partitions' clock pins see 137 to 193 ps of
+  slew from the same kind of leaf, which the sign-off's clock check does not count.
+- A clean `make signoff` in one command has not been run end to end: the partition
+  and the top were each rebuilt by make, in separate commands, and the top's final
+  database came from the first round of its ECO stage.
 
 Known tool limits: the sign-off's placement and macro-overlap checks take each partition's
 whole bounding box as occupied, because the kit's technology LEF has no OVERLAP layer, so
 the hub's cells in the notches read as overlaps. scripts/check_top_placement.tcl stands in
-for both (the rows in signoff/pending that start with 'tool:'). The global router closes
-the top routing layer over a block whose obstructions reach the layer below it, which is
-why the abstract stops at M5.
+for both. The top's DRC draws the memories inside the partitions as empty cells, without
+their LEF pins, so the partition's via pads on those pins read as 2,916 M4 width and 20 M4
+spacing markers; scripts/check_nested_pins.py stands in, and shows that every marker lies
+on such a pin. These are the rows in signoff/pending that start with 'tool:'. The global
+router closes the top routing layer over a block whose obstructions reach the layer below
+it, which is why the abstract stops at M5.
 
 ## Tools
 
@@ -120,6 +128,7 @@ Icarus Verilog, Python 3 with NumPy, and GNU make.
     make scan-isolation   # proof on the final netlists that no flop captures a scan input
                           # in func mode and that every scan output carries only a chain's
                           # last flop (the reasons for the top's two scan exceptions)
+    make check-nested-pins  # the top DRC's markers on the pins of the partitions' memories
     make grid-estimate ESTIMATE_LEVEL=part   # the grid stage's drop estimate
     make part-gds         # partition only, through routing and GDS
     make top-gds          # top with the four partition copies
