@@ -426,22 +426,25 @@ the partitions by their Liberty views, as sign-off does, and flat timing reads t
 partition's extraction once for each of the four copies. Each report lists the worst
 slack, the total negative slack and the failing endpoints of every clock group, then
 the worst paths of each group, the clock latency at the registers and the parasitic
-annotation. The latest worst slack of each scope is given in Table 13. The partition's
-figures come from run signoff_04, the top's from the first full pass (run signoff_01)
-and the flat ones from run flat_01, on the first pass's netlists. Figures not yet
-measured are marked open.
+annotation. The latest worst slack of each scope, over both clock groups, is given in
+Table 13, from ``make handoff`` on the netlists and extractions of runs signoff_05
+(partition) and signoff_07 (top, after the first round of its ECO stage). After the
+second round the top meets setup, hold and its port budgets at every corner, alone and
+flat (run signoff_08: top setup +6.3 ps, hold +13.4, +17.2 and +9.6 ps; flat func SS
+setup +6.3 ps and FF hold +0.8 ps); the hand-off reports have not been made again from
+that run.
 
 .. table:: Table 13. Worst slack (ps)
 
    =====  =====  ========  =======  =======  =======
    Scope  Mode   Setup SS  Hold SS  Hold TT  Hold FF
    =====  =====  ========  =======  =======  =======
-   part   func   +12.1     +16.7    +15.2    +10.0
-   part   shift  +9,071    +16.7    +15.2    +10.0
-   top    func   -35.4     -45.9    -29.6    -17.1
-   top    shift  +4,787    -45.9    -29.6    -17.1
-   flat   func   -90.7     open     open     -16.2
-   flat   shift  +4,787    open     open     -16.2
+   part   func   +14.1     +16.9    +14.4    +9.3
+   part   shift  +9,073.1  +17.2    +16.9    +9.3
+   top    func   -9.6      -8.8     -16.5    -19.8
+   top    shift  +4,722.1  +24.4    +16.8    +9.9
+   flat   func   -13.6     -9.5     -16.7    -19.9
+   flat   shift  +4,722.1  +24.6    +16.9    +9.3
    =====  =====  ========  =======  =======  =======
 
 Flat timing is the reference for the chip. The top alone leaves out the paths inside
@@ -515,7 +518,7 @@ project standing in. They are listed in Table 15.
    ========================  =========================================  =======================================
 
 The other open items are the rows of signoff/pending, each with its figure, from the
-top's sign-off after the first round of its ECO stage (run signoff_07).
+top's sign-off after its ECO stage (run signoff_08, and run signoff_07 for the DRC deck).
 
 These limits are known besides the open items:
 

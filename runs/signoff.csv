@@ -24,10 +24,10 @@ cdeq_top,core_area_um2,96745.9
 cdeq_top,die_area_um2,97418.9
 cdeq_top,excepted_endpoints,56
 cdeq_top,exceptions,6
-cdeq_top,hold_slack_ns,-0.014564
+cdeq_top,hold_slack_ns,0.009589
 cdeq_top,period_ns,0.941
 cdeq_top,power_mw,347.105
-cdeq_top,setup_slack_ns,-0.014141
+cdeq_top,setup_slack_ns,0.006287
 cdeq_top,synth_cells,9845
 cdeq_top,timed_endpoints,11086
 cdeq_top,wire_length_um,284813

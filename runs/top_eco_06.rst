@@ -68,10 +68,33 @@ swapped and sized 10 cells on the output paths (out_q0[0] from -9.1 to
 +5.4 ps on the repair's estimate) and put one buffer at ix_in_re[9] SI;
 the TT and FF repairs added 2 and 9 buffers.
 
-The detailed router again swept the whole die for these 35 nets: 182
-violations after its first pass and 104 at 80% of its second, 50 minutes
-in. Its result had not been judged when this record was written.
+The detailed router again swept the whole die for these 37 nets, in 76
+minutes: 182, 104, 84, 7, 7 and 0 violations by pass. The judgement of the
+result met every criterion of the stage::
 
-A clean `make top-eco` runs both rounds with the changed script; that run has
-not been made, so round 1 of it may differ from this one where the setup
-repair moved a cell.
+    eco-judge SS 6.287 13.433 0
+    eco-judge TT 130.891 17.226 0
+    eco-judge FF 200.282 9.589 0
+
+that is setup +6.3 ps at SS (output budgets included), hold +13.4, +17.2 and
++9.6 ps at SS, TT and FF, and no slew violation. The round-2 database was
+copied to eco.odb and eco.spef, and make built the final database,
+netlist, extraction and GDS from it (run signoff_08).
+
+.. table:: Table 1. The stage's judgements (ps)
+
+   ===================  ========  =======  =======  =======  ======
+   Database             Setup SS  Hold SS  Hold TT  Hold FF  Slews
+   ===================  ========  =======  =======  =======  ======
+   routed (round 1)     -4.0      +3.3     +0.7     -5.0     4
+   round 1              -9.1 *    -8.8     -16.5    -19.8    0
+   round 2              +6.3      +13.4    +17.2    +9.6     0
+   ===================  ========  =======  =======  =======  ======
+
+The routed database was judged by the stage with the extraction read after
+the SDC. \* Read with the extraction first; the stage itself had read +4.8 ps.
+
+Round 2 was resumed by hand from round 1's database, because the stage had
+stopped; a clean make runs both rounds with the changed script, and that
+run has not been made. Its first round would judge out_q0[0] at SS and so
+repair it then, so its result may differ from this one.
