@@ -147,11 +147,12 @@ handoff: build/top/final.gds build/part/final.gds $(PART_VIEWS) handoff-timing i
 	LEVEL=part ABSTRACT_SOURCE=final ABSTRACT_LAYERS="M1 M2 M3 M4 M5 M6" ABSTRACT_OUT=$(HANDOFF_DIR)/cdeq_part.lef \
 	    $(OPENROAD_RUN) flow/part_abstract.tcl > $(HANDOFF_DIR)/part_lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/part_lef.log; exit 1)
 	for level in part top; do \
+	    signoff_out=$(HANDOFF_PART_OUT); [ $$level = top ] && signoff_out=$(HANDOFF_TOP_OUT); \
 	    cp build/$$level/final.gds $(HANDOFF_DIR)/cdeq_$$level.gds; \
 	    cp build/$$level/final.v $(HANDOFF_DIR)/cdeq_$$level.v; \
 	    cp build/$$level/synth.v $(HANDOFF_DIR)/cdeq_$$level.noscan.v; \
 	    for corner in SS TT FF; do \
-	        cp build/signoff/cdeq_$$level/parasitics/$$corner.spef $(HANDOFF_DIR)/cdeq_$$level.$$corner.spef || exit 1; \
+	        cp $$signoff_out/parasitics/$$corner.spef $(HANDOFF_DIR)/cdeq_$$level.$$corner.spef || exit 1; \
 	    done; \
 	    cp constraints/cdeq_$$level.*.sdc $(HANDOFF_DIR)/; \
 	done

@@ -428,11 +428,7 @@ slack, the total negative slack and the failing endpoints of every clock group, 
 the worst paths of each group, the clock latency at the registers and the parasitic
 annotation. The latest worst slack of each scope, over both clock groups, is given in
 Table 13, from ``make handoff`` on the netlists and extractions of runs signoff_05
-(partition) and signoff_07 (top, after the first round of its ECO stage). After the
-second round the top meets setup, hold and its port budgets at every corner, alone and
-flat (run signoff_08: top setup +6.3 ps, hold +13.4, +17.2 and +9.6 ps; flat func SS
-setup +6.3 ps and FF hold +0.8 ps); the hand-off reports have not been made again from
-that run.
+(partition) and signoff_08 (top, after its ECO stage).
 
 .. table:: Table 13. Worst slack (ps)
 
@@ -441,10 +437,10 @@ that run.
    =====  =====  ========  =======  =======  =======
    part   func   +14.1     +16.9    +14.4    +9.3
    part   shift  +9,073.1  +17.2    +16.9    +9.3
-   top    func   -9.6      -8.8     -16.5    -19.8
-   top    shift  +4,722.1  +24.4    +16.8    +9.9
-   flat   func   -13.6     -9.5     -16.7    -19.9
-   flat   shift  +4,722.1  +24.6    +16.9    +9.3
+   top    func   +6.3      +13.0    +17.2    +9.6
+   top    shift  +4,722.2  +24.8    +17.2    +10.0
+   flat   func   +6.3      +6.0     +8.0     +0.8
+   flat   shift  +4,722.2  +25.0    +16.9    +9.3
    =====  =====  ========  =======  =======  =======
 
 Flat timing is the reference for the chip. The top alone leaves out the paths inside

@@ -38,10 +38,11 @@ database that a clean build folder gave with the flow of commit 704c801 (runs
 part_route_05 and part_eco_05). The top's figures come from run signoff_08, on the top
 that the flow of commit e7482a4 routed (run top_route_06) and the ECO stage of commit
 ceb22ab repaired (run top_eco_06), and from the flat timing of both runs. Run signoff_08
-left out the DRC deck and the RTL bench, coverage and mutant checks; its DRC figures
-come from run signoff_07, on the same routing before the ECO's second round, and the RTL
-checks from earlier runs, the RTL being frozen. runs/signoff.csv and runs/runs.csv hold the figures, and runs/*.rst the records. SRAM paths and power rest on
-typical-only views and are estimates.
+left out the DRC deck and the RTL bench, coverage and mutant checks. The top's DRC,
+coverage and mutant figures come from run signoff_07, on the same routing before the
+ECO's second round; the RTL is frozen. runs/signoff.csv and runs/runs.csv hold the
+figures, and runs/*.rst the records. SRAM paths and power rest on typical-only views and
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,8 +58,8 @@ typical-only views and are estimates.
 | Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py on part_eco_05 and top_eco_06 |
 | Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan on the netlists of part_eco_05 and top_eco_06 |
 | Equalization | profile of largest dispersion | -23.9 dB against an ideal compensator at 420 ps/nm | model study |
-| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | signoff_05; signoff_01 |
-| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | signoff_04, verify_02 |
+| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | signoff_05; signoff_07 |
+| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | signoff_05, signoff_07, verify_02 |
 | Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.984% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | signoff_05; signoff_08; checks/ir_sum.py on signoff_07 |
 | Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 110.3 ps at 10 of 2,398 pins (AXI slave) | signoff_05; signoff_08 |
 | Port skew | 47 ps (5% of the period) | partition 14.4 ps; top 10.8 ps (clk), 25.2 ps (axi_aclk, limit 94 ps) | signoff_05; signoff_08 |
@@ -81,8 +82,8 @@ flat timing, with no short, no routing rule violation, every signal pin under th
 limit, port skew met on both clocks, LVS clean and its grid within its share of the drop
 budget (1.13% against 2.0%; run signoff_08). The scan ports have setup-only false paths
 in func mode, proved by tb/scan/scan_isolation.py, and shift mode times them. CI runs
-`make -j 8 check` in about 14 minutes. `make handoff` builds the views and timing reports
-of both levels (from runs signoff_05 and signoff_07).
+`make -j 8 check` in about 14 minutes. `make handoff` built the views and timing reports
+of both levels from these databases and runs signoff_05 and signoff_08.
 
 Open (signoff/pending holds each miss with its figure):
 
