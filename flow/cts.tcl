@@ -129,6 +129,14 @@ foreach iterm $memory_clocks {
 }
 global_connect
 
+# The top's far register and partition clock sinks get a buffer of their own
+# (flow/clock_leaves.tcl gives the cause).
+if {$level eq "top"} {
+    source flow/clock_leaves.tcl
+    split_far_clock_sinks $top_clock_reach $top_clock_group $top_clock_leaf_cell {u_input.port_* out_*}
+    global_connect
+}
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints

@@ -206,7 +206,7 @@ build/top/pdn.odb: build/top/floorplan.odb $(call src,flow/top_pdn.tcl flow/bump
 build/top/place.odb: build/top/pdn.odb $(call src,flow/place.tcl flow/scan.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top $(TOP_VIEWS) $(OPENROAD_RUN) flow/place.tcl > build/top/place.log 2>&1 || (tail -20 build/top/place.log; exit 1)
 
-build/top/cts.odb: build/top/place.odb $(call src,flow/cts.tcl flow/reports.tcl $(TOP_SETUP))
+build/top/cts.odb: build/top/place.odb $(call src,flow/cts.tcl flow/clock_leaves.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(OPENROAD_RUN) flow/cts.tcl > build/top/cts.log 2>&1 || (tail -20 build/top/cts.log; exit 1)
 
 build/top/route.odb: build/top/cts.odb $(call src,flow/route.tcl flow/reports.tcl $(TOP_SETUP))

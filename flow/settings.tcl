@@ -84,6 +84,11 @@ set scan_band              5.4
 # ---------------------------------------------------------------------------
 set cts_cluster_size       16
 set cts_cluster_diameter   24
+# At the top, register and partition clock sinks further than this from
+# their driver get a leaf buffer, one for each group of this width (um).
+set top_clock_reach        35
+set top_clock_group        30
+set top_clock_leaf_cell    BUFx8_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -57,3 +57,5 @@ top-cts-05,top,clock tree,12,,,312.12,,-5.9,,-38.5,,,top_route_06
 top-route-06,top,routing,12,,,312.12,,-4.0,,-5.0,0,0,top_route_06
 top-eco-06,top,eco,12,,,312.12,,4.8,,-19.8,,0,top_eco_06
 top-eco-06-round2,top,eco,12,,,312.12,,6.3,0.0,9.6,,0,top_eco_06
+top-cts-06,top,clock tree,12,,,312.12,,-5.9,,-43.3,,,top_route_07
+top-route-07,top,routing,12,,,312.12,,-4.1,,-5.0,0,0,top_route_07
