@@ -9,6 +9,18 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
+# The top's output port paths get margin for flat timing
+# (flow/port_paths.tcl), judged on the extraction of the source database.
+if {$level eq "top"} {
+    set source_spef $build_dir/$::env(FINAL_SOURCE).spef
+    if {![file exists $source_spef]} {
+        error "finish: no extraction $source_spef to judge the port paths on"
+    }
+    read_spef $source_spef
+    source flow/port_paths.tcl
+    speed_port_paths out_* $port_path_margin 3
+}
+
 set fillers {}
 foreach flavour $flavours {
     foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -216,7 +216,7 @@ build/top/route.odb: build/top/cts.odb $(call src,flow/route.tcl flow/reports.tc
 build/top/eco.odb: build/top/route.odb $(PART_VIEWS) $(call src,flow/eco.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top CORNERS="SS FF" $(OPENROAD_RUN_ECO) flow/eco.tcl > build/top/eco.log 2>&1 || (tail -20 build/top/eco.log; exit 1)
 
-build/top/final.odb: build/top/$(TOP_FINAL_SOURCE).odb $(PART_VIEWS) $(call src,flow/finish.tcl flow/reports.tcl $(TOP_SETUP))
+build/top/final.odb: build/top/$(TOP_FINAL_SOURCE).odb $(PART_VIEWS) $(call src,flow/finish.tcl flow/port_paths.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top CORNERS="SS FF" FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(OPENROAD_RUN) flow/finish.tcl > build/top/finish.log 2>&1 || (tail -20 build/top/finish.log; exit 1)
 
 build/top/final.gds: build/top/final.odb build/part/final.gds $(call src,flow/gds.py)

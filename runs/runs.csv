@@ -59,3 +59,5 @@ top-eco-06,top,eco,12,,,312.12,,4.8,,-19.8,,0,top_eco_06
 top-eco-06-round2,top,eco,12,,,312.12,,6.3,0.0,9.6,,0,top_eco_06
 top-cts-06,top,clock tree,12,,,312.12,,-5.9,,-43.3,,,top_route_07
 top-route-07,top,routing,12,,,312.12,,-4.1,,-5.0,0,0,top_route_07
+top-eco-07,top,eco,12,,,312.12,,7.6,,-22.6,,0,top_eco_07
+top-eco-07-round2,top,eco,12,,,312.12,,7.5,0.0,10.1,,0,top_eco_07
