@@ -156,18 +156,18 @@ profile with all four partitions busy. The SRAMs are counted at the kit Liberty'
 power plus the specification's 1.2 mW for each 32x46, 2.0 mW for each 128x64 or
 64x64 and 1.5 mW for each 256x32 memory, so the memories' share is pessimistic. The
 latest figures are given in Table 6, each with its run. The top's figures come from
-its sign-off after the first round of its ECO stage.
+its full sign-off after its ECO stage (run signoff_11).
 
 .. table:: Table 6. Power and static IR drop at peak load, SS corner, 0.63 V
 
    ==================================================  ==============  =======================
    Quantity                                            Figure          Run
    ==================================================  ==============  =======================
-   block power at peak workload (mW)                   347.1           signoff_07
+   block power at peak workload (mW)                   347.2           signoff_11
    one partition at peak workload (mW)                 80.1            signoff_05
-   current in each rail (A)                            0.551           signoff_07
-   top drop on VDD, share 2.0% (%)                     0.984           signoff_07
-   top drop on VSS, share 2.0% (%)                     1.126           signoff_07
+   current in each rail (A)                            0.551           signoff_11
+   top drop on VDD, share 2.0% (%)                     0.984           signoff_11
+   top drop on VSS, share 2.0% (%)                     1.126           signoff_11
    partition drop on VDD, share 0.4% (%)               0.329           signoff_05
    partition drop on VSS, share 0.4% (%)               0.376           signoff_05
    both levels at 1.25 times peak power, limit 3% (%)  1.88            checks/ir_sum.py
@@ -209,22 +209,26 @@ Inside the block the core clock's tree starts with a delay chain, so that the to
 registers are clocked together with the partitions' registers, which sit behind the
 partitions' own trees. The AXI clock's tree is small and gets a chain of buffers at
 its root for the difference of the two clocks' mean register arrivals (24 buffers for
-416.3 ps in run top_route_06), so the registers of both clocks are clocked together.
-The core clock reaches the top's registers 524 ps after its pin at SS on average (run
-signoff_07). The chip's tree sees the mean insertion delays of Table 8. The range over every
+415.2 ps in run top_route_07), so the registers of both clocks are clocked together.
+Each partition's clock pin has a leaf buffer of its own in the hub, at the corner of
+its notch, so that the pin sees about 20 ps of slew at TT (run top_route_07); the
+partitions' timing views give a clock-to-output that does not follow the slew at
+that pin.
+The core clock reaches the top's registers 525 ps after its pin at SS on average (run
+signoff_11). The chip's tree sees the mean insertion delays of Table 8. The range over every
 register and SRAM clock pin of the flat design comes from the hand-off timing reports
 of the rebuilt top and is not given yet.
 
-.. table:: Table 8. Mean insertion delay at the top's registers, run signoff_07
+.. table:: Table 8. Mean insertion delay at the top's registers, run signoff_11
 
    ========  ======  ===========================
    Clock     Corner  Mean at the top's registers
    ========  ======  ===========================
-   clk       SS      524.1 ps
-   clk       TT      395.9 ps
-   clk       FF      324.5 ps
-   axi_aclk  SS      554.2 ps
-   axi_aclk  TT      417.8 ps
+   clk       SS      524.8 ps
+   clk       TT      396.6 ps
+   clk       FF      325.2 ps
+   axi_aclk  SS      554.6 ps
+   axi_aclk  TT      417.9 ps
    axi_aclk  FF      342.4 ps
    ========  ======  ===========================
 
@@ -428,7 +432,7 @@ slack, the total negative slack and the failing endpoints of every clock group, 
 the worst paths of each group, the clock latency at the registers and the parasitic
 annotation. The latest worst slack of each scope, over both clock groups, is given in
 Table 13, from ``make handoff`` on the netlists and extractions of runs signoff_05
-(partition) and signoff_08 (top, after its ECO stage).
+(partition) and signoff_11 (top, after its ECO stage).
 
 .. table:: Table 13. Worst slack (ps)
 
@@ -514,7 +518,9 @@ project standing in. They are listed in Table 15.
    ========================  =========================================  =======================================
 
 The other open items are the rows of signoff/pending, each with its figure, from the
-top's sign-off after its ECO stage (run signoff_08, and run signoff_07 for the DRC deck).
+top's full sign-off after its ECO stage (run signoff_11, verdict SIGNOFF OPEN with only
+the 'tool:' groups open). The clock-pin slew at TT, open until run signoff_08, is met
+(45.5 ps against 60 ps).
 
 These limits are known besides the open items:
 

@@ -830,6 +830,17 @@ Each of those groups of leaf buffers therefore gets a trunk buffer of its own, d
 from the tree level that brings its registers closest to the mean (-13.4 and -20.6 ps,
 run top_route_04).
 
+The tree builder builds the top's small trees as H-trees and hangs up to 15 registers
+on each branch buffer near the hub's centre, some of them up to 115 um away, and it
+hangs the partitions' clock pins 85 to 118 um from their driver. The placement estimate
+read under 15 ps of slew on those sinks, the extracted wires 110.3 ps at TT on the AXI
+slave's registers and up to 192.5 ps on the partitions' clock pins (run signoff_08),
+whose timing views do not model the input slew. After the tree, every register or
+partition clock sink more than 35 um from its driver therefore gets a leaf buffer, one
+for each group of such sinks no wider than 30 um, at the group's centroid and driven
+from the same net (16 buffers, run top_route_07). The routed wires then gave 44.0 ps
+at the worst register clock pin and about 20 ps at the partitions' clock pins.
+
 Both levels repair slew, setup and hold at SS and FF together after the tree and again
 after global routing, on the global router's own guides and before detailed routing,
 with a 12 ps hold margin there. The ECO stage then works in rounds, as the sign-off

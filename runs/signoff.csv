@@ -19,15 +19,15 @@ cdeq_top,bench_cycles_per_frame,64
 cdeq_top,bench_latency_cycles,568
 cdeq_top,bench_workload_from_ns,13019
 cdeq_top,bench_workload_to_ns,14110
-cdeq_top,cell_area_um2,2153.36
+cdeq_top,cell_area_um2,2151.77
 cdeq_top,core_area_um2,96745.9
 cdeq_top,die_area_um2,97418.9
 cdeq_top,excepted_endpoints,56
 cdeq_top,exceptions,6
-cdeq_top,hold_slack_ns,0.009589
+cdeq_top,hold_slack_ns,0.01013
 cdeq_top,period_ns,0.941
-cdeq_top,power_mw,347.105
-cdeq_top,setup_slack_ns,0.006287
+cdeq_top,power_mw,347.186
+cdeq_top,setup_slack_ns,0.0075
 cdeq_top,synth_cells,9845
 cdeq_top,timed_endpoints,11086
-cdeq_top,wire_length_um,284813
+cdeq_top,wire_length_um,283940

@@ -10,10 +10,20 @@ memories. The design is in ASAP7 with 36 SRAMs. doc/specification.rst describes 
 doc/interface.rst gives every port and register, and doc/design_review.rst keeps the
 review findings with the tests that cover them.
 
-![Routed top (run top_eco_06) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
+![Routed top (run top_eco_07) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
 
-The picture shows the whole routed top after its ECO stage (run top_eco_06), with the
+The picture shows the whole routed top after its ECO stage (run top_eco_07), with the
 partition of run part_eco_05 drawn into each copy.
+
+## Release 1.0
+
+This commit is release 1.0 of the block, handed over from the best routed databases: the
+partition of runs part_route_05 and part_eco_05 (flow of commit 704c801), signed off in
+run signoff_05, and the top of runs top_route_07 and top_eco_07 (flow of commits 3e27c17
+and f4d0a92), judged in run signoff_11. The design is not signed off: the top's verdict is
+SIGNOFF OPEN, with only its three 'tool:' groups open, and the clean one-command
+`make signoff` that sign-off asks for has not been run (see Status). `make handoff` builds
+the views for integration; doc/integration.rst describes them.
 
 ## RTL freeze
 
@@ -35,69 +45,69 @@ hold-fixed partition (run part-cts-04, 54.1%) is the locked die-area goal:
 The table compares the specification's targets with the latest measurements. The
 partition's figures come from run signoff_05, whose verdict is SIGNOFF PASS, on the
 database that a clean build folder gave with the flow of commit 704c801 (runs
-part_route_05 and part_eco_05). The top's figures come from run signoff_08, on the top
-that the flow of commit e7482a4 routed (run top_route_06) and the ECO stage of commit
-ceb22ab repaired (run top_eco_06), and from the flat timing of both runs. Run signoff_08
-left out the DRC deck and the RTL bench, coverage and mutant checks. The top's DRC,
-coverage and mutant figures come from run signoff_07, on the same routing before the
-ECO's second round; the RTL is frozen. runs/signoff.csv and runs/runs.csv hold the
-figures, and runs/*.rst the records. SRAM paths and power rest on typical-only views and
-are estimates.
+part_route_05 and part_eco_05). The top's figures come from run signoff_11, a full run
+on the top that the flow of commit 3e27c17 routed (run top_route_07) and repaired (run
+top_eco_07) and whose final stage, in commit f4d0a92, gave the output port paths margin
+for flat timing, and from the flat timing of runs signoff_05 and signoff_11.
+runs/signoff.csv and runs/runs.csv hold the figures, and runs/*.rst the records. SRAM
+paths and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +14.1 ps; top +6.3 ps, output budgets included | signoff_05; signoff_08 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | partition +16.9 / +14.4 / +9.3 ps; top +13.4 / +17.2 / +9.6 ps | signoff_05; signoff_08 |
-| Flat timing | setup at SS and hold at FF across both levels | func SS setup +6.3 ps, func FF hold +0.8 ps, shift FF hold +9.3 ps, shift SS setup +4,722.2 ps | scripts/flat_timing.tcl on signoff_05 and signoff_08 |
+| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +14.1 ps; top +7.5 ps, output budgets +23.7 ps, output budgets included | signoff_05; signoff_11 |
+| Hold | 8 ps uncertainty, at SS, TT and FF | partition +16.9 / +14.4 / +9.3 ps; top +14.4 / +16.6 / +10.1 ps | signoff_05; signoff_11 |
+| Flat timing | setup at SS and hold at FF across both levels | func SS setup +7.5 ps, func FF hold +3.2 ps, shift FF hold +3.2 ps, shift SS setup +4,741.6 ps | scripts/flat_timing.tcl on signoff_05 and signoff_11 |
 | Throughput | 64 cycles per 128-sample frame | 64 (latency 568 cycles) | signoff_05 bench |
 | Partition cells | about 27,000, ceiling 54,000 | 49,141 synthesized, 53,592 placed after the ECO | synth_01, signoff_05 |
 | Top cells | about 16,000 | 9,845 synthesized | synth_01 |
 | Partition utilization | 54% over the L | 53.3% after the ECO (side 151.20 um) | checks/utilization.tcl on part_eco_05 |
 | Channels | at most 10 um | 9.72 um (die 312.12 um) | scripts/check_floorplan.tcl |
-| SLVT share | at most 32% of cells | partition 9.1%, top 4.6% | checks/slvt.py on part_eco_05 and top_eco_06 |
-| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py on part_eco_05 and top_eco_06 |
-| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan on the netlists of part_eco_05 and top_eco_06 |
+| SLVT share | at most 32% of cells | partition 9.1%, top 5.0% | checks/slvt.py on part_eco_05 and the top of signoff_11 |
+| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py on part_eco_05 and the top of signoff_11 |
+| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan on the netlists of part_eco_05 and the top of signoff_11 |
 | Equalization | profile of largest dispersion | -23.9 dB against an ideal compensator at 420 ps/nm | model study |
-| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | signoff_05; signoff_07 |
-| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | signoff_05, signoff_07, verify_02 |
-| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.984% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | signoff_05; signoff_08; checks/ir_sum.py on signoff_07 |
-| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 110.3 ps at 10 of 2,398 pins (AXI slave) | signoff_05; signoff_08 |
-| Port skew | 47 ps (5% of the period) | partition 14.4 ps; top 10.8 ps (clk), 25.2 ps (axi_aclk, limit 94 ps) | signoff_05; signoff_08 |
-| Power | (peak workload) | partition 80.1 mW; block 347.1 mW | signoff_05; signoff_08 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL on its clock-pin slew and the three 'tool:' rows | signoff_05; signoff_07 and signoff_08 |
+| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | signoff_05; signoff_11 |
+| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | signoff_05, signoff_11, verify_02 |
+| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.984% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | signoff_05; signoff_11; checks/ir_sum.py |
+| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 45.5 ps (profile_wdata[16]) | signoff_05; signoff_11 |
+| Port skew | 47 ps (5% of the period) | partition 14.4 ps; top 11.0 ps (clk), 68.5 ps (axi_aclk, limit 94 ps) | signoff_05; signoff_11 |
+| Power | (peak workload) | partition 80.1 mW; block 347.2 mW | signoff_05; signoff_11 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, only the three 'tool:' groups open | signoff_05; signoff_11 |
 
 ## Status
 
-The design is not signed off: the partition is, the top is not. The figures above come
-from the flow of commits e7482a4 and ceb22ab and the runs named in the table.
+The design is not signed off: the partition is, and the top has nothing open but its
+'tool:' rows. The figures above come from the flow of commits 704c801 (partition),
+3e27c17 and f4d0a92 (top) and the runs named in the table.
 
 Closed: the specification and bit-exact model, the full RTL of both levels at width 12
 (frozen), the self-checking testbench with eleven runs that pass at both levels, SDC for
 the func and shift modes of both levels, and the flow from RTL to GDS at both levels,
 ECO stages included. The partition was rebuilt from an empty build folder by make and
-passes its sign-off (run signoff_05). The top routes globally in 43 s with no overflow
-and in detail with no violation (run top_route_06), and after its ECO stage (run
-top_eco_06) it meets setup, hold and every port budget at every corner, alone and in
-flat timing, with no short, no routing rule violation, every signal pin under the slew
-limit, port skew met on both clocks, LVS clean and its grid within its share of the drop
-budget (1.13% against 2.0%; run signoff_08). The scan ports have setup-only false paths
-in func mode, proved by tb/scan/scan_isolation.py, and shift mode times them. CI runs
-`make -j 8 check` in about 14 minutes. `make handoff` built the views and timing reports
-of both levels from these databases and runs signoff_05 and signoff_08.
+passes its sign-off (run signoff_05). The top was rebuilt by make from its clock-tree
+stage: it routes globally in 38 s with no overflow and in detail with no violation (run
+top_route_07), its ECO stage ends by itself after two rounds (run top_eco_07), and its
+full sign-off (run signoff_11) passes every group but the three 'tool:' ones: setup,
+hold and every port budget at every corner, clock-pin and signal slew, port skew, no
+short, no routing rule violation, LVS, the gate-level bench, and its grid within its share
+of the drop budget. Flat timing, the scan flush of all 28 chains, the scan isolation proof
+and every own check pass on these databases. CI runs `make -j 8 check` in about 14
+minutes. `make handoff` built the views and timing reports of both levels from these
+databases and runs signoff_05 and signoff_11.
 
-Open (signoff/pending holds each miss with its figure):
+Open:
 
-- Top clock-pin slew: 110.3 ps at TT against 60 ps at 10 of 2,398 pins, the AXI slave's
-  and register block's registers, which the small trees of those clocks drive from
-  branch buffers near the hub's centre. The partitions' clock pins see 137 to 193 ps of
-  slew from the same kind of leaf, which the sign-off's clock check does not count.
-- The DRC deck has not run on the top after the ECO's second round, which rerouted 37
-  nets; on the database before it (run signoff_07) it found only the markers of the
-  'tool:' rows below.
-- A clean `make signoff` in one command has not been run end to end. The partition and
-  the top were each rebuilt by make in separate commands, and the ECO's second round on
-  the top was resumed by hand from its first round's database after the stage had
-  stopped (run top_eco_06).
+- A clean `make signoff` in one command has not been run end to end. The partition was
+  rebuilt by make from an empty build folder, and the top by make from its clock-tree
+  stage, in separate commands. From the stage times of these runs (partition about 4
+  hours to its sign-off, of which routing and ECO take 3.5; top about 3.5 hours from
+  placement to its sign-off, of which routing and ECO take 3), one such run takes longer
+  than a working session here.
+- The top's DRC deck ran on 205 of the die's 1,024 windows, the partition's on 52 of 256
+  in run signoff_05 and on four other draws of 52 (runs part_drc_seed1 to 4, all passing).
+- Weakness: the scan hop into ix_in_re[9] SI passes the routing stage's hold repair and
+  falls to about -20 ps once the ECO's first buffers are routed (runs top_eco_06 and
+  top_eco_07), so the top's ECO needs two detailed routes of about an hour each.
 
 Known tool limits: the sign-off's placement and macro-overlap checks take each partition's
 whole bounding box as occupied, because the kit's technology LEF has no OVERLAP layer, so
@@ -105,9 +115,10 @@ the hub's cells in the notches read as overlaps. scripts/check_top_placement.tcl
 for both. The top's DRC draws the memories inside the partitions as empty cells, without
 their LEF pins, so the partition's via pads on those pins read as 2,916 M4 width and 20 M4
 spacing markers; scripts/check_nested_pins.py stands in, and shows that every marker lies
-on such a pin. These are the rows in signoff/pending that start with 'tool:'. The global
-router closes the top routing layer over a block whose obstructions reach the layer below
-it, which is why the abstract stops at M5.
+on such a pin. These are the rows in signoff/pending that start with 'tool:', tried again
+under signoff 1.6d in run signoff_11. The global router closes the top routing layer over
+a block whose obstructions reach the layer below it, which is why the abstract stops at
+M5.
 
 ## Tools
 
