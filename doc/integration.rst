@@ -441,10 +441,10 @@ Table 13, from ``make handoff`` on the netlists and extractions of runs signoff_
    =====  =====  ========  =======  =======  =======
    part   func   +14.1     +16.9    +14.4    +9.3
    part   shift  +9,073.1  +17.2    +16.9    +9.3
-   top    func   +6.3      +13.0    +17.2    +9.6
-   top    shift  +4,722.2  +24.8    +17.2    +10.0
-   flat   func   +6.3      +6.0     +8.0     +0.8
-   flat   shift  +4,722.2  +25.0    +16.9    +9.3
+   top    func   +7.5      +14.4    +16.6    +10.1
+   top    shift  +4,741.6  +19.7    +16.6    +10.1
+   flat   func   +7.5      +7.8     +7.5     +3.2
+   flat   shift  +4,741.6  +7.8     +8.7     +3.2
    =====  =====  ========  =======  =======  =======
 
 Flat timing is the reference for the chip. The top alone leaves out the paths inside

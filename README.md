@@ -17,13 +17,13 @@ partition of run part_eco_05 drawn into each copy.
 
 ## Release 1.0
 
-This commit is release 1.0 of the block, handed over from the best routed databases: the
-partition of runs part_route_05 and part_eco_05 (flow of commit 704c801), signed off in
-run signoff_05, and the top of runs top_route_07 and top_eco_07 (flow of commits 3e27c17
-and f4d0a92), judged in run signoff_11. The design is not signed off: the top's verdict is
-SIGNOFF OPEN, with only its three 'tool:' groups open, and the clean one-command
-`make signoff` that sign-off asks for has not been run (see Status). `make handoff` builds
-the views for integration; doc/integration.rst describes them.
+Release 1.0 is the commit whose message names it. It hands the block over from the best
+routed databases: the partition of runs part_route_05 and part_eco_05 (flow of commit
+704c801), signed off in run signoff_05, and the top of runs top_route_07 and top_eco_07
+(flow of commits 3e27c17 and f4d0a92), judged in run signoff_11. The design is not signed
+off: the top's verdict is SIGNOFF OPEN, with only its three 'tool:' groups open, and a
+one-command `make signoff` from a clean checkout has not been run (see Status).
+`make handoff` builds the views for integration; doc/integration.rst describes them.
 
 ## RTL freeze
 
@@ -100,9 +100,9 @@ Open:
 - A clean `make signoff` in one command has not been run end to end. The partition was
   rebuilt by make from an empty build folder, and the top by make from its clock-tree
   stage, in separate commands. From the stage times of these runs (partition about 4
-  hours to its sign-off, of which routing and ECO take 3.5; top about 3.5 hours from
-  placement to its sign-off, of which routing and ECO take 3), one such run takes longer
-  than a working session here.
+  hours to its sign-off, of which routing and ECO take 3.5; top about 4 hours from its
+  tree stage to its sign-off, of which routing and ECO take 3.5), one such run takes
+  longer than a working session here.
 - The top's DRC deck ran on 205 of the die's 1,024 windows, the partition's on 52 of 256
   in run signoff_05 and on four other draws of 52 (runs part_drc_seed1 to 4, all passing).
 - Weakness: the scan hop into ix_in_re[9] SI passes the routing stage's hold repair and
