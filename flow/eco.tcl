@@ -125,6 +125,58 @@ proc fill_cells {} {
     return $fillers
 }
 
+# Detailed routing of the nets without wires, every other net keeping its
+# own. The router's stock schedule keeps wired nets in its first three passes
+# but sweeps the whole die in each of them, and the first two sweeps cost as
+# much as a full route: 25 and 22 minutes at the top for 10 new nets, of a
+# 55-minute route (run top_eco_07), 16 and 16 of 41 minutes in the partition
+# (run part_eco_05). Here one sweep routes the new nets (rip-up mode INCR,
+# which leaves wired nets alone), and the passes after it rework only the
+# windows with violations (mode DRC, or NEARDRC where the stock schedule has
+# it), with the stock schedule's costs for its passes 3 to 32; its whole-die
+# rip-up passes (ALL) are left out, since they would reroute every net. A
+# violation left after the last pass fails the step, and the rounds then
+# route every net again by the stock schedule (step reroute).
+# Pass arguments: window size in gcells, offset, maze iterations, route shape,
+# marker and fixed shape costs in multiples of the router's route shape cost
+# (8) or marker cost (32), marker decay, rip-up mode (0 DRC, 2 NEARDRC,
+# 3 INCR) and whether to follow the guides.
+set eco_route_passes {
+    {7  0 3 1 0 1 0.95 3 1}
+    {7  0 8 1 1 2 0.95 0 0} {7 -1 8 1 1 2 0.95 0 0} {7 -2 8 1 1 2 0.95 0 0}
+    {7 -3 8 1 1 2 0.95 0 0} {7 -4 8 1 1 2 0.95 0 0} {7 -5 8 1 1 2 0.95 0 0}
+    {7 -6 8 1 1 2 0.95 0 0}
+    {7  0 8 2 1 3 0.95 0 0} {7 -1 8 2 1 3 0.95 0 0} {7 -2 8 2 1 3 0.95 0 0}
+    {7 -3 8 2 1 3 0.95 0 0} {7 -4 8 2 1 3 0.95 0 0} {7 -5 8 2 1 4 0.95 0 0}
+    {7 -6 8 2 1 4 0.95 0 0}
+    {7  0 8 4 1 4 0.95 0 0} {7 -1 8 4 1 4 0.95 0 0} {7 -2 8 4 1 10 0.95 0 0}
+    {7 -3 8 4 1 10 0.95 0 0} {7 -4 8 4 1 10 0.95 0 0} {7 -5 8 1 1 10 0.95 2 0}
+    {7 -6 8 4 1 10 0.95 0 0}
+    {7  0 8 8 2 10 0.95 0 0} {7 -1 8 8 2 10 0.95 0 0} {7 -2 8 8 2 10 0.95 0 0}
+    {7 -3 8 8 2 10 0.95 0 0} {7 -4 8 1 1 50 0.95 2 0} {7 -5 8 8 2 50 0.95 0 0}
+    {7 -6 8 8 2 50 0.95 0 0}
+}
+
+proc route_changed_nets {} {
+    global report_dir eco_route_passes
+    set shape_cost 8
+    set marker_cost 32
+    detailed_route -single_step_dr -output_drc $report_dir/eco_drc.rpt -verbose 1
+    set pass 0
+    foreach args $eco_route_passes {
+        lassign $args size offset maze shape marker fixed decay ripup guide
+        drt::step_dr $size $offset $maze [expr {$shape * $shape_cost}] [expr {$marker * $marker_cost}] \
+            [expr {$fixed * $shape_cost}] $decay $ripup $guide
+        set count [drt::detailed_route_num_drvs]
+        puts "eco: routing pass $pass (rip-up mode $ripup), $count violations"
+        incr pass
+        if {$count == 0} {
+            break
+        }
+    }
+    drt::step_end
+}
+
 # ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
@@ -177,12 +229,13 @@ if {$step eq "route" || $step eq "reroute"} {
             incr open_nets
         }
     }
-    # The router keeps the wires it reads in its first three passes and routes
-    # only the nets without wires. Later passes repair any violation by the
-    # guides of the nets involved, which every net keeps.
     if {$open_nets > 0} {
         set start [clock seconds]
-        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+        if {$step eq "route"} {
+            route_changed_nets
+        } else {
+            detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+        }
         set violations [drt::detailed_route_num_drvs]
         puts "eco: $step routing ($open_nets nets without wires) ended with $violations violations in [expr {([clock seconds] - $start) / 60}] minutes"
         if {$violations > 0} {

@@ -3,9 +3,11 @@
 # ---------------------------------------------------------------------------
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 4
-# Routing and the ECO stages take most of a run; they get twice the threads,
-# a fixed count, so that their results repeat.
-ECO_THREADS ?= 8
+# Routing and the ECO stages take most of a run and lie on its critical
+# path; they get more threads, each a fixed count, so that their results
+# repeat.
+ROUTE_THREADS ?= 12
+ECO_THREADS   ?= 12
 WIDTH     ?=
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
@@ -51,6 +53,7 @@ $(PART_SETTINGS): flow/settings.tcl FORCE
 	elif [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 
 OPENROAD_RUN = THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_init -exit
+OPENROAD_RUN_ROUTE = THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -exit
 OPENROAD_RUN_ECO = THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit
 
 .PHONY: part-synth part-floorplan part-pdn part-place part-early widths \
@@ -134,7 +137,7 @@ build/part/cts.odb: build/part/place.odb $(call src,flow/cts.tcl flow/reports.tc
 	LEVEL=part CORNERS="SS FF" $(OPENROAD_RUN) flow/cts.tcl > build/part/cts.log 2>&1 || (tail -20 build/part/cts.log; exit 1)
 
 build/part/route.odb: build/part/cts.odb $(call src,flow/route.tcl flow/reports.tcl $(PART_SETUP)) $(PART_SETTINGS)
-	LEVEL=part CORNERS="SS FF" $(OPENROAD_RUN_ECO) flow/route.tcl > build/part/route.log 2>&1 || (tail -20 build/part/route.log; exit 1)
+	LEVEL=part CORNERS="SS FF" $(OPENROAD_RUN_ROUTE) flow/route.tcl > build/part/route.log 2>&1 || (tail -20 build/part/route.log; exit 1)
 
 # The ECO stage repairs the last violators on the routed database and routes
 # the changed nets again; with none left it passes the database on unchanged.
@@ -210,7 +213,7 @@ build/top/cts.odb: build/top/place.odb $(call src,flow/cts.tcl flow/clock_leaves
 	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(OPENROAD_RUN) flow/cts.tcl > build/top/cts.log 2>&1 || (tail -20 build/top/cts.log; exit 1)
 
 build/top/route.odb: build/top/cts.odb $(call src,flow/route.tcl flow/reports.tcl $(TOP_SETUP))
-	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(OPENROAD_RUN_ECO) flow/route.tcl > build/top/route.log 2>&1 || (tail -20 build/top/route.log; exit 1)
+	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(OPENROAD_RUN_ROUTE) flow/route.tcl > build/top/route.log 2>&1 || (tail -20 build/top/route.log; exit 1)
 
 # The top's ECO repairs against the routed partition's views.
 build/top/eco.odb: build/top/route.odb $(PART_VIEWS) $(call src,flow/eco.tcl flow/reports.tcl $(TOP_SETUP))

@@ -133,8 +133,10 @@ Icarus Verilog, Python 3 with NumPy, and GNU make.
                           # floorplan check, the early sign-off of both levels, the own
                           # checks that need no routed layout and the scan flush of the
                           # placed partition
-    make signoff          # both levels to GDS, sign-off of each, flat timing, scan flush,
-                          # own checks, fault cases, then make handoff
+    make -j 2 signoff     # both levels to GDS, sign-off of each, flat timing, scan flush,
+                          # own checks, fault cases, then make handoff; two jobs let the
+                          # top's placement and routing run beside the partition's ECO
+                          # and sign-off (routing and ECO stages pinned at 12 threads)
     make handoff          # views of both levels in build/handoff (GDS, LEF, Liberty by
                           # corner, netlists, extraction, SDC), the timing reports of
                           # each level and flat, and the drop maps
