@@ -109,9 +109,16 @@ include flow/handoff.mk
 
 .PHONY: signoff signoff-part signoff-top flat-timing handoff
 
-signoff: signoff-part signoff-top flat-timing scan-flush scan-isolation own-checks check-top-placement check-top-placement-fault \
+# The checks after the sign-off runs read their outputs and the final
+# netlists, which only the runs' own prerequisites name, so they start once
+# both runs have ended; under make -j they would start at once and fail on
+# missing files. Each check runs even where another fails (-k).
+SIGNOFF_CHECKS := flat-timing scan-flush scan-isolation own-checks check-top-placement check-top-placement-fault \
          check-floorplan check-floorplan-top-fault ir-map-fault grid-estimate-fault handoff-timing-fault \
          check-nested-pins check-nested-pins-fault
+
+signoff: signoff-part signoff-top
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 	$(MAKE) --no-print-directory handoff
 	@echo "SIGNOFF TARGETS DONE"
 
