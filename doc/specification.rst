@@ -846,7 +846,11 @@ after global routing, on the global router's own guides and before detailed rout
 with a 12 ps hold margin there. The ECO stage then works in rounds, as the sign-off
 judges, one corner a session. Each round judges the routed database at SS, TT and FF,
 repairs slew, setup and hold at SS and hold at each other corner that misses, again one
-corner a session, and routes the changed nets again, up to three rounds. A database
+corner a session, and routes the changed nets again, up to three rounds. The detailed
+router routes the nets without wires in one sweep of the die that leaves every wired net
+in place, and then reworks only the windows with violations; the stock schedule swept
+the whole die three times first, which took about as long as routing the block (run
+eco_steps_01). A database
 passes with setup met, no slew violation and 5 ps of hold at every corner. With two
 corners in one session the port budgets' reference register is not the sign-off's, and
 a rerouted net can lose the detour that held a path (24 ps on a memory address, run

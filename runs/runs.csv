@@ -61,3 +61,4 @@ top-cts-06,top,clock tree,12,,,312.12,,-5.9,,-43.3,,,top_route_07
 top-route-07,top,routing,12,,,312.12,,-4.1,,-5.0,0,0,top_route_07
 top-eco-07,top,eco,12,,,312.12,,7.6,,-22.6,,0,top_eco_07
 top-eco-07-round2,top,eco,12,,,312.12,,7.5,0.0,10.1,,0,top_eco_07
+eco-steps-01,part,eco,12,,,151.20,,,,,,0,eco_steps_01
