@@ -62,3 +62,7 @@ top-route-07,top,routing,12,,,312.12,,-4.1,,-5.0,0,0,top_route_07
 top-eco-07,top,eco,12,,,312.12,,7.6,,-22.6,,0,top_eco_07
 top-eco-07-round2,top,eco,12,,,312.12,,7.5,0.0,10.1,,0,top_eco_07
 eco-steps-01,part,eco,12,,,151.20,,,,,,0,eco_steps_01
+part-route-06,part,routing,12,,,151.20,,14.1,0.0,-2.4,0,0,clean_01
+part-eco-06,part,eco,12,53590,7762,151.20,,14.1,0.0,9.8,,0,clean_01
+top-route-08,top,routing,12,,,312.12,,1.3,,-4.8,0,0,clean_01
+top-eco-08,top,eco,12,,,312.12,,6.3,0.0,-22.7,,0,clean_01

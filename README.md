@@ -22,7 +22,7 @@ routed databases: the partition of runs part_route_05 and part_eco_05 (flow of c
 704c801), signed off in run signoff_05, and the top of runs top_route_07 and top_eco_07
 (flow of commits 3e27c17 and f4d0a92), judged in run signoff_11. The design is not signed
 off: the top's verdict is SIGNOFF OPEN, with only its three 'tool:' groups open, and a
-one-command `make signoff` from a clean checkout has not been run (see Status).
+one-command `make signoff` from a clean checkout has not run to its end (see Status).
 `make handoff` builds the views for integration; doc/integration.rst describes them.
 
 ## RTL freeze
@@ -77,8 +77,10 @@ paths and power rest on typical-only views and are estimates.
 ## Status
 
 The design is not signed off: the partition is, and the top has nothing open but its
-'tool:' rows. The figures above come from the flow of commits 704c801 (partition),
-3e27c17 and f4d0a92 (top) and the runs named in the table.
+'tool:' rows, but the top's figures come from a build that was made in steps, and the
+clean one-command run has not reached the top's sign-off. The figures in the table come
+from the flow of commits 704c801 (partition), 3e27c17 and f4d0a92 (top) and the runs
+named there.
 
 Closed: the specification and bit-exact model, the full RTL of both levels at width 12
 (frozen), the self-checking testbench with eleven runs that pass at both levels, SDC for
@@ -91,23 +93,39 @@ full sign-off (run signoff_11) passes every group but the three 'tool:' ones: se
 hold and every port budget at every corner, clock-pin and signal slew, port skew, no
 short, no routing rule violation, LVS, the gate-level bench, and its grid within its share
 of the drop budget. Flat timing, the scan flush of all 28 chains, the scan isolation proof
-and every own check pass on these databases. CI runs `make -j 8 check` in about 14
+and every own check pass on these databases. CI runs `make -j 8 check` in about 15
 minutes. `make handoff` built the views and timing reports of both levels from these
 databases and runs signoff_05 and signoff_11.
 
+One-command run (run clean_01, flow of commit 48287d9): `make -j 2 signoff` from a fresh
+clone with an empty build folder took the partition to SIGNOFF PASS in 2 hours 52
+minutes (setup +14.1 ps, hold +13.7 / +14.8 / +9.8 ps, one ECO round), and routed the
+top with no violation in 3 hours (global route without overflow, detailed route in 72
+minutes). The top's ECO stage needed a second round for the same scan hop as in run
+top_eco_07, and the run was still in that round's routing when the session ended, so the
+top's final stage, its sign-off, flat timing, the checks after them and `make handoff`
+were not reached in that run.
+
 Open:
 
-- A clean `make signoff` in one command has not been run end to end. The partition was
-  rebuilt by make from an empty build folder, and the top by make from its clock-tree
-  stage, in separate commands. From the stage times of these runs (partition about 4
-  hours to its sign-off, of which routing and ECO take 3.5; top about 4 hours from its
-  tree stage to its sign-off, of which routing and ECO take 3.5), one such run takes
-  longer than a working session here.
+- The clean one-command `make signoff` has not reached its end. From run clean_01's stage
+  times it takes about 6.5 hours, longer than a working session here holds a run: the
+  partition to its sign-off 2.9 hours, the top's routing to 2.9 hours from the start, and
+  its ECO stage about 2.2 hours in two rounds of detailed routing.
+- Weakness, with its cause read (runs top_eco_07 and clean_01): in the top's first ECO
+  round the slew repair at SS splits net _01788_, which drives the scan input of
+  ix_in_re[9] and a data cell (_10506_). The hold repairs at TT and FF that follow in the
+  same round read the extraction from before the split, which still carries the long wire
+  to _10506_ (the reader's STA-1651 warnings), so the scan hop looks slow enough; once the
+  split net is routed the hop misses hold by -22.7 ps at FF, over 30 ps below what the FF repair saw.
+  A second round repairs it, at the cost of a second detailed route. Not fixed.
+- The stepped ECO route (commit ebcb8e6) routes a small change in a third to a half of the
+  stock schedule's time (run eco_steps_01: 30 nets in 18 minutes), but where its first
+  pass leaves more than the router's threshold of 100 violations the following passes
+  sweep the die again: the top's first round (345 nets) took 62 minutes at 12 threads,
+  as long as the stock schedule at 8 (run clean_01).
 - The top's DRC deck ran on 205 of the die's 1,024 windows, the partition's on 52 of 256
   in run signoff_05 and on four other draws of 52 (runs part_drc_seed1 to 4, all passing).
-- Weakness: the scan hop into ix_in_re[9] SI passes the routing stage's hold repair and
-  falls to about -20 ps once the ECO's first buffers are routed (runs top_eco_06 and
-  top_eco_07), so the top's ECO needs two detailed routes of about an hour each.
 
 Known tool limits: the sign-off's placement and macro-overlap checks take each partition's
 whole bounding box as occupied, because the kit's technology LEF has no OVERLAP layer, so
@@ -116,7 +134,8 @@ for both. The top's DRC draws the memories inside the partitions as empty cells,
 their LEF pins, so the partition's via pads on those pins read as 2,916 M4 width and 20 M4
 spacing markers; scripts/check_nested_pins.py stands in, and shows that every marker lies
 on such a pin. These are the rows in signoff/pending that start with 'tool:', tried again
-under signoff 1.6d in run signoff_11. The global router closes the top routing layer over
+under signoff 1.6d in run signoff_11 and again, for placement and macro overlap, on the
+same top on 2026-12-22 (same figures). The global router closes the top routing layer over
 a block whose obstructions reach the layer below it, which is why the abstract stops at
 M5.
 
