@@ -96,7 +96,9 @@ comma := ,
 # sign-off command on each, then the flat timing, the scan flush and the
 # project's own checks. A sign-off verdict of OPEN passes here: every miss
 # stands in signoff/pending.
-SIGNOFF_JOBS ?= 8
+# The partition's run goes beside the top's routing, the top's alone.
+PART_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS  ?= 12
 STA          ?= sta
 FLAT_DIR     := build/flat
 HANDOFF_DIR  := build/handoff
@@ -123,10 +125,10 @@ signoff: signoff-part signoff-top
 	@echo "SIGNOFF TARGETS DONE"
 
 signoff-part: build/part/final.gds $(PART_VIEWS)
-	$(SIGNOFF) run signoff/cdeq_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cdeq_part.toml -j $(PART_SIGNOFF_JOBS)
 
 signoff-top: build/top/final.gds signoff-part
-	$(SIGNOFF) run signoff/cdeq_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cdeq_top.toml -j $(TOP_SIGNOFF_JOBS)
 
 # Setup at SS and hold at FF across the hierarchy, in both modes, on the
 # netlists and parasitics that the sign-off runs wrote.

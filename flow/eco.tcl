@@ -19,6 +19,7 @@
 # it has a session of its own too.
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/stale_nets.tcl
 
 set report_dir   $build_dir/reports
 set top_layer    [set ${level}_max_layer]
@@ -329,11 +330,15 @@ if {$step eq ""} {
 # arrival when it is read, so the extraction is read first, as the sign-off
 # reads it. Read after it, the reference came from wires without parasitics,
 # and a 9.1 ps miss of the output budget at out_q0[0] went unseen (runs
-# top_eco_06 and signoff_07).
+# top_eco_06 and signoff_07). The nets that an earlier session of the round
+# changed take the placement estimate instead (flow/stale_nets.tcl); the
+# layers' resistance and capacitance are set for it first.
 read_db $::env(ECO_DB)
-read_parasitics $::env(ECO_SPEF)
-load_timing
 set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+read_parasitics_fresh $block $::env(ECO_SPEF) $build_dir/eco_repair.spef
+file delete $build_dir/eco_repair.spef
+load_timing
 
 # ---------------------------------------------------------------------------
 # Repair

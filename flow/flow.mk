@@ -3,11 +3,16 @@
 # ---------------------------------------------------------------------------
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 4
-# Routing and the ECO stages take most of a run and lie on its critical
-# path; they get more threads, each a fixed count, so that their results
-# repeat.
-ROUTE_THREADS ?= 12
-ECO_THREADS   ?= 12
+# Routing and the ECO stages take most of a run; each gets a fixed count of
+# threads, so that its results repeat. The critical path of make signoff is
+# the partition's routing, then the top's routing, ECO and sign-off, so
+# those get most of the 15 cores; the partition's ECO and sign-off run beside
+# the top's routing and need only end before the top's sign-off does (run
+# clean_01: 24 threads on 15 cores while the top routed).
+PART_ROUTE_THREADS ?= 14
+TOP_ROUTE_THREADS  ?= 11
+PART_ECO_THREADS   ?= 4
+TOP_ECO_THREADS    ?= 12
 WIDTH     ?=
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
@@ -53,8 +58,7 @@ $(PART_SETTINGS): flow/settings.tcl FORCE
 	elif [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 
 OPENROAD_RUN = THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_init -exit
-OPENROAD_RUN_ROUTE = THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -exit
-OPENROAD_RUN_ECO = THREADS=$(ECO_THREADS) $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit
+openroad_threads = THREADS=$(1) $(OPENROAD) -threads $(1) -no_init -exit
 
 .PHONY: part-synth part-floorplan part-pdn part-place part-early widths \
         top-synth top-floorplan top-pdn top-place top-early check-floorplan check-floorplan-fault \
@@ -137,15 +141,15 @@ build/part/cts.odb: build/part/place.odb $(call src,flow/cts.tcl flow/reports.tc
 	LEVEL=part CORNERS="SS FF" $(OPENROAD_RUN) flow/cts.tcl > build/part/cts.log 2>&1 || (tail -20 build/part/cts.log; exit 1)
 
 build/part/route.odb: build/part/cts.odb $(call src,flow/route.tcl flow/reports.tcl $(PART_SETUP)) $(PART_SETTINGS)
-	LEVEL=part CORNERS="SS FF" $(OPENROAD_RUN_ROUTE) flow/route.tcl > build/part/route.log 2>&1 || (tail -20 build/part/route.log; exit 1)
+	LEVEL=part CORNERS="SS FF" $(call openroad_threads,$(PART_ROUTE_THREADS)) flow/route.tcl > build/part/route.log 2>&1 || (tail -20 build/part/route.log; exit 1)
 
 # The ECO stage repairs the last violators on the routed database and routes
 # the changed nets again; with none left it passes the database on unchanged.
 PART_FINAL_SOURCE ?= eco
 TOP_FINAL_SOURCE  ?= eco
 
-build/part/eco.odb: build/part/route.odb $(call src,flow/eco.tcl flow/reports.tcl $(PART_SETUP)) $(PART_SETTINGS)
-	LEVEL=part CORNERS="SS FF" $(OPENROAD_RUN_ECO) flow/eco.tcl > build/part/eco.log 2>&1 || (tail -20 build/part/eco.log; exit 1)
+build/part/eco.odb: build/part/route.odb $(call src,flow/eco.tcl flow/stale_nets.tcl flow/reports.tcl $(PART_SETUP)) $(PART_SETTINGS)
+	LEVEL=part CORNERS="SS FF" $(call openroad_threads,$(PART_ECO_THREADS)) flow/eco.tcl > build/part/eco.log 2>&1 || (tail -20 build/part/eco.log; exit 1)
 
 build/part/final.odb: build/part/$(PART_FINAL_SOURCE).odb $(call src,flow/finish.tcl flow/reports.tcl $(PART_SETUP)) $(PART_SETTINGS)
 	LEVEL=part CORNERS="SS FF" FINAL_SOURCE=$(PART_FINAL_SOURCE) $(OPENROAD_RUN) flow/finish.tcl > build/part/finish.log 2>&1 || (tail -20 build/part/finish.log; exit 1)
@@ -213,11 +217,11 @@ build/top/cts.odb: build/top/place.odb $(call src,flow/cts.tcl flow/clock_leaves
 	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(OPENROAD_RUN) flow/cts.tcl > build/top/cts.log 2>&1 || (tail -20 build/top/cts.log; exit 1)
 
 build/top/route.odb: build/top/cts.odb $(call src,flow/route.tcl flow/reports.tcl $(TOP_SETUP))
-	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(OPENROAD_RUN_ROUTE) flow/route.tcl > build/top/route.log 2>&1 || (tail -20 build/top/route.log; exit 1)
+	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(call openroad_threads,$(TOP_ROUTE_THREADS)) flow/route.tcl > build/top/route.log 2>&1 || (tail -20 build/top/route.log; exit 1)
 
 # The top's ECO repairs against the routed partition's views.
-build/top/eco.odb: build/top/route.odb $(PART_VIEWS) $(call src,flow/eco.tcl flow/reports.tcl $(TOP_SETUP))
-	LEVEL=top CORNERS="SS FF" $(OPENROAD_RUN_ECO) flow/eco.tcl > build/top/eco.log 2>&1 || (tail -20 build/top/eco.log; exit 1)
+build/top/eco.odb: build/top/route.odb $(PART_VIEWS) $(call src,flow/eco.tcl flow/stale_nets.tcl flow/reports.tcl $(TOP_SETUP))
+	LEVEL=top CORNERS="SS FF" $(call openroad_threads,$(TOP_ECO_THREADS)) flow/eco.tcl > build/top/eco.log 2>&1 || (tail -20 build/top/eco.log; exit 1)
 
 build/top/final.odb: build/top/$(TOP_FINAL_SOURCE).odb $(PART_VIEWS) $(call src,flow/finish.tcl flow/port_paths.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top CORNERS="SS FF" FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(OPENROAD_RUN) flow/finish.tcl > build/top/finish.log 2>&1 || (tail -20 build/top/finish.log; exit 1)
