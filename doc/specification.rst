@@ -850,7 +850,12 @@ corner a session, and routes the changed nets again, up to three rounds. The det
 router routes the nets without wires in one sweep of the die that leaves every wired net
 in place, and then reworks only the windows with violations; the stock schedule swept
 the whole die three times first, which took about as long as routing the block (run
-eco_steps_01). A database
+eco_steps_01). Each repair session of a round reads the round's extraction, made before
+any repair; a net that an earlier session of the round changed has lost its wires, and
+the extraction would still give it its old wire to pins that it no longer drives (a scan
+hop 22.7 ps short of hold once routed, run clean_01). Those nets take the placement
+estimate and every other net the extraction (flow/stale_nets.tcl, commit 9a9807e; not
+yet run on a routed database). A database
 passes with setup met, no slew violation and 5 ps of hold at every corner. With two
 corners in one session the port budgets' reference register is not the sign-off's, and
 a rerouted net can lose the detour that held a path (24 ps on a memory address, run

@@ -118,7 +118,12 @@ Open:
   same round read the extraction from before the split, which still carries the long wire
   to _10506_ (the reader's STA-1651 warnings), so the scan hop looks slow enough; once the
   split net is routed the hop misses hold by -22.7 ps at FF, over 30 ps below what the FF repair saw.
-  A second round repairs it, at the cost of a second detailed route. Not fixed.
+  A second round repairs it, at the cost of a second detailed route. The ECO stage now
+  gives the nets that an earlier session of the round changed the placement estimate
+  instead of the old extraction (flow/stale_nets.tcl, commit 9a9807e). This change has
+  been run only on a small routed test block, where the estimate and the filtered
+  extraction annotate as intended; it has not run on either level's routed database, so
+  whether it saves the second round is open.
 - The stepped ECO route (commit ebcb8e6) routes a small change in a third to a half of the
   stock schedule's time (run eco_steps_01: 30 nets in 18 minutes), but where its first
   pass leaves more than the router's threshold of 100 violations the following passes
@@ -155,7 +160,9 @@ Icarus Verilog, Python 3 with NumPy, and GNU make.
     make -j 2 signoff     # both levels to GDS, sign-off of each, flat timing, scan flush,
                           # own checks, fault cases, then make handoff; two jobs let the
                           # top's placement and routing run beside the partition's ECO
-                          # and sign-off (routing and ECO stages pinned at 12 threads)
+                          # and sign-off (thread counts pinned per stage in flow/flow.mk:
+                          # the partition's routing 14, the top's routing 11 and ECO 12,
+                          # the partition's ECO 4; sign-off jobs 4 and 12)
     make handoff          # views of both levels in build/handoff (GDS, LEF, Liberty by
                           # corner, netlists, extraction, SDC), the timing reports of
                           # each level and flat, and the drop maps
