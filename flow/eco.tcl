@@ -364,7 +364,17 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
+# The top's global routing keeps the south pins' M6 overflows for the
+# detailed router to judge (flow/route.tcl), so its incremental routes allow
+# congestion too, on both calls, since each call sets the flag anew: without
+# it, round 2 of run clean_02 stopped on GRT-0116 after its 10 FF hold
+# buffers. Detailed routing then judges the nets and stops the stage on any
+# violation left.
+if {$level eq "top"} {
+    global_route -start_incremental -allow_congestion
+} else {
+    global_route -start_incremental
+}
 # Slew first: a long wire from a port's buffer to its register breaks the
 # limit (run signoff_02); rebuffering it is legal here, as the wire is new.
 if {$corner eq "SS"} {
@@ -490,7 +500,11 @@ if {$new_cells == 0 && $swapped == 0 && [dict size $changed] == 0} {
 # Global routing of the changed nets
 # ---------------------------------------------------------------------------
 # Only the changed nets get new guides; the others keep the routing stage's.
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+if {$level eq "top"} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+} else {
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+}
 write_db $repaired_db
 
 # ---------------------------------------------------------------------------
