@@ -66,3 +66,7 @@ part-route-06,part,routing,12,,,151.20,,14.1,0.0,-2.4,0,0,clean_01
 part-eco-06,part,eco,12,53590,7762,151.20,,14.1,0.0,9.8,,0,clean_01
 top-route-08,top,routing,12,,,312.12,,1.3,,-4.8,0,0,clean_01
 top-eco-08,top,eco,12,,,312.12,,6.3,0.0,-22.7,,0,clean_01
+part-route-07,part,routing,12,,,151.20,,14.1,0.0,-2.4,0,0,clean_02
+part-eco-07,part,eco,12,53586,7762,151.20,,14.1,0.0,9.8,,0,clean_02
+top-route-09,top,routing,12,,,312.12,,1.3,,-4.8,0,0,clean_02
+top-eco-09,top,eco,12,,,312.12,,7.2,0.0,3.9,,,clean_02
