@@ -854,8 +854,11 @@ eco_steps_01). Each repair session of a round reads the round's extraction, made
 any repair; a net that an earlier session of the round changed has lost its wires, and
 the extraction would still give it its old wire to pins that it no longer drives (a scan
 hop 22.7 ps short of hold once routed, run clean_01). Those nets take the placement
-estimate and every other net the extraction (flow/stale_nets.tcl, commit 9a9807e; not
-yet run on a routed database). A database
+estimate and every other net the extraction (flow/stale_nets.tcl, commit 9a9807e). In
+run clean_02 the top's first round then ended at +3.9 ps of hold at FF after routing,
+where run clean_01 had missed by -22.7 ps. The top's incremental global routes allow
+congestion on both of their calls, as its routing stage does for the south pins' M6 jogs
+that detailed routing resolves. A database
 passes with setup met, no slew violation and 5 ps of hold at every corner. With two
 corners in one session the port budgets' reference register is not the sign-off's, and
 a rerouted net can lose the detour that held a path (24 ps on a memory address, run
