@@ -9,8 +9,9 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# The top's output port paths get margin for flat timing
-# (flow/port_paths.tcl), judged on the extraction of the source database.
+# The top's output port paths get margin for flat timing, and drivers left
+# over their slew limit a faster flavour (flow/port_paths.tcl), judged on the
+# extraction of the source database.
 if {$level eq "top"} {
     set source_spef $build_dir/$::env(FINAL_SOURCE).spef
     if {![file exists $source_spef]} {
@@ -19,6 +20,7 @@ if {$level eq "top"} {
     read_spef $source_spef
     source flow/port_paths.tcl
     speed_port_paths out_* $port_path_margin 3
+    speed_slew_drivers
 }
 
 set fillers {}

@@ -62,3 +62,51 @@ proc speed_port_paths {ports margin passes} {
         $swapped $worst_port $worst]
     return $swapped
 }
+
+# A driver that still breaks its slew limit on the routed database gets the
+# SLVT flavour of its footprint, which needs no new routing. In run clean_03
+# the top's ECO left input117 (BUFx2, LVT), the buffer of scan_in[10], at
+# 333.6 ps against the 320 ps limit at SS on its wire to a partition's scan
+# input: the ECO's slew repair reads the extraction, which repair_design
+# does not use (EST-0027), so it changed nothing there.
+proc slew_violator_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match {*VIOLATED*} $line]} {
+            error "port_paths: unparsed slew line: $line"
+        }
+    }
+    set count [sta::max_slew_violation_count]
+    if {[llength $pins] != $count} {
+        error "port_paths: [llength $pins] slew violators read, the timer counts $count"
+    }
+    return $pins
+}
+
+proc speed_slew_drivers {} {
+    set swapped 0
+    foreach name [slew_violator_pins] {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+            set db_pin [sta::sta_to_db_pin $driver]
+            if {$db_pin eq "NULL" || $db_pin eq ""} {
+                continue
+            }
+            set inst   [$db_pin getInst]
+            set faster [slvt_master [$inst getMaster]]
+            if {$faster ne ""} {
+                puts "port_paths: slew at $name: [$inst getName] [[$inst getMaster] getName] to [$faster getName]"
+                $inst swapMaster $faster
+                incr swapped
+            }
+        }
+    }
+    puts "port_paths: $swapped slew drivers swapped to SLVT; [sta::max_slew_violation_count] slew violations left"
+    return $swapped
+}
