@@ -131,10 +131,15 @@ signoff-top: build/top/final.gds signoff-part
 	$(SIGNOFF) run signoff/cdeq_top.toml -j $(TOP_SIGNOFF_JOBS)
 
 # Setup at SS and hold at FF across the hierarchy, in both modes, on the
-# netlists and parasitics that the sign-off runs wrote.
+# netlists and parasitics that the sign-off runs wrote. The reports depend on
+# the runs' report files, not on the phony sign-off targets: in the checks'
+# own make those targets ran the sign-off again, which empties its folder
+# (run clean_03 lost the partition's report that ir_sum reads). Without a
+# sign-off run the reports have no rule, and flat timing fails.
 FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).rpt))
+SIGNOFF_REPORTS := build/signoff/cdeq_part/report.json build/signoff/cdeq_top/report.json
 
-$(FLAT_DIR)/%.rpt: scripts/flat_timing.tcl | signoff-top
+$(FLAT_DIR)/%.rpt: scripts/flat_timing.tcl $(SIGNOFF_REPORTS)
 	mkdir -p $(FLAT_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) PART_OUT=build/signoff/cdeq_part \
 	    TOP_OUT=build/signoff/cdeq_top REPORT=$@.tmp $(STA) -no_init -exit scripts/flat_timing.tcl \
