@@ -155,22 +155,22 @@ bench's sustained workload run: full-scale random 16QAM through the largest-disp
 profile with all four partitions busy. The SRAMs are counted at the kit Liberty's
 power plus the specification's 1.2 mW for each 32x46, 2.0 mW for each 128x64 or
 64x64 and 1.5 mW for each 256x32 memory, so the memories' share is pessimistic. The
-latest figures are given in Table 6, each with its run. The top's figures come from
-its full sign-off after its ECO stage (run signoff_11).
+latest figures are given in Table 6, each with its run. They come from the one-command
+run clean_03 (both sign-off runs and checks/ir_sum.py on them).
 
 .. table:: Table 6. Power and static IR drop at peak load, SS corner, 0.63 V
 
    ==================================================  ==============  =======================
    Quantity                                            Figure          Run
    ==================================================  ==============  =======================
-   block power at peak workload (mW)                   347.2           signoff_11
-   one partition at peak workload (mW)                 80.1            signoff_05
-   current in each rail (A)                            0.551           signoff_11
-   top drop on VDD, share 2.0% (%)                     0.984           signoff_11
-   top drop on VSS, share 2.0% (%)                     1.126           signoff_11
-   partition drop on VDD, share 0.4% (%)               0.329           signoff_05
-   partition drop on VSS, share 0.4% (%)               0.376           signoff_05
-   both levels at 1.25 times peak power, limit 3% (%)  1.88            checks/ir_sum.py
+   block power at peak workload (mW)                   347.2           clean_03
+   one partition at peak workload (mW)                 80.1            clean_03
+   current in each rail (A)                            0.551           clean_03
+   top drop on VDD, share 2.0% (%)                     0.983           clean_03
+   top drop on VSS, share 2.0% (%)                     1.126           clean_03
+   partition drop on VDD, share 0.4% (%)               0.329           clean_03
+   partition drop on VSS, share 0.4% (%)               0.376           clean_03
+   both levels at 1.25 times peak power, limit 3% (%)  1.88            clean_03, ir_sum
    ==================================================  ==============  =======================
 
 The drop limit of 3% per rail at 1.25 times peak power is 2.4% at peak power, because
@@ -214,22 +214,22 @@ Each partition's clock pin has a leaf buffer of its own in the hub, at the corne
 its notch, so that the pin sees about 20 ps of slew at TT (run top_route_07); the
 partitions' timing views give a clock-to-output that does not follow the slew at
 that pin.
-The core clock reaches the top's registers 525 ps after its pin at SS on average (run
-signoff_11). The chip's tree sees the mean insertion delays of Table 8. The range over every
+The core clock reaches the top's registers 524 ps after its pin at SS on average (run
+clean_03). The chip's tree sees the mean insertion delays of Table 8. The range over every
 register and SRAM clock pin of the flat design comes from the hand-off timing reports
 of the rebuilt top and is not given yet.
 
-.. table:: Table 8. Mean insertion delay at the top's registers, run signoff_11
+.. table:: Table 8. Mean insertion delay at the top's registers, run clean_03
 
    ========  ======  ===========================
    Clock     Corner  Mean at the top's registers
    ========  ======  ===========================
-   clk       SS      524.8 ps
-   clk       TT      396.6 ps
-   clk       FF      325.2 ps
-   axi_aclk  SS      554.6 ps
-   axi_aclk  TT      417.9 ps
-   axi_aclk  FF      342.4 ps
+   clk       SS      523.6 ps
+   clk       TT      396.0 ps
+   clk       FF      324.8 ps
+   axi_aclk  SS      564.4 ps
+   axi_aclk  TT      426.3 ps
+   axi_aclk  FF      350.2 ps
    ========  ======  ===========================
 
 The port budgets of Section 9 count from the mean clock arrival at the block's
@@ -431,20 +431,20 @@ partition's extraction once for each of the four copies. Each report lists the w
 slack, the total negative slack and the failing endpoints of every clock group, then
 the worst paths of each group, the clock latency at the registers and the parasitic
 annotation. The latest worst slack of each scope, over both clock groups, is given in
-Table 13, from ``make handoff`` on the netlists and extractions of runs signoff_05
-(partition) and signoff_11 (top, after its ECO stage).
+Table 13, from ``make handoff`` on the netlists and extractions of the sign-off runs of
+run clean_03.
 
 .. table:: Table 13. Worst slack (ps)
 
    =====  =====  ========  =======  =======  =======
    Scope  Mode   Setup SS  Hold SS  Hold TT  Hold FF
    =====  =====  ========  =======  =======  =======
-   part   func   +14.1     +16.9    +14.4    +9.3
-   part   shift  +9,073.1  +17.2    +16.9    +9.3
-   top    func   +7.5      +14.4    +16.6    +10.1
-   top    shift  +4,741.6  +19.7    +16.6    +10.1
-   flat   func   +7.5      +7.8     +7.5     +3.2
-   flat   shift  +4,741.6  +7.8     +8.7     +3.2
+   part   func   +12.1     +14.7    +14.9    +10.0
+   part   shift  +9,071.1  +15.5    +16.2    +10.0
+   top    func   +8.8      +10.9    +8.3     +0.4
+   top    shift  +4,713.7  +19.3    +16.6    +3.9
+   flat   func   +8.8      +7.1     +8.3     +0.4
+   flat   shift  +4,713.7  +9.5     +9.3     +3.8
    =====  =====  ========  =======  =======  =======
 
 Flat timing is the reference for the chip. The top alone leaves out the paths inside
@@ -518,9 +518,10 @@ project standing in. They are listed in Table 15.
    ========================  =========================================  =======================================
 
 The other open items are the rows of signoff/pending, each with its figure, from the
-top's full sign-off after its ECO stage (run signoff_11, verdict SIGNOFF OPEN with only
-the 'tool:' groups open). The clock-pin slew at TT, open until run signoff_08, is met
-(45.5 ps against 60 ps).
+top's full sign-off in run clean_03 (verdict SIGNOFF OPEN with only the 'tool:' groups
+open). The clock-pin slew at TT, open until run signoff_08, is met (45.3 ps against
+60 ps). The top's hold at FF is met by +0.4 ps only (u_config.rounded_re[0], a scan
+input), alone and flat.
 
 These limits are known besides the open items:
 

@@ -865,6 +865,14 @@ a rerouted net can lose the detour that held a path (24 ps on a memory address, 
 part_eco_03), so one round is not always enough. The hold margins are kept because the
 top's flat timing reads a partition's hold some 5 ps worse than the partition alone.
 
+The top's final stage changes no wire. On the extraction of the ECO's database it swaps
+to the SLVT flavour of the same footprint the cells of each output port path with less
+than 31.2 ps of setup slack alone at SS, since flat timing reads those paths about
+15.6 ps worse than the top alone (run signoff_10), and the driver of each net still over
+its slew limit: the ECO's slew repair uses repair_design, which reads no extraction
+(EST-0027), and in run clean_03 it left the buffer of scan_in[10] at 333.6 ps against
+320 ps on its wire to a partition's scan input (flow/port_paths.tcl, commit 267116b).
+
 12 Power grid and IR drop
 =========================
 

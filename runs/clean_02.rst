@@ -2,9 +2,9 @@
 .. clean_02.rst: make signoff from a clean checkout, stopped in the top's ECO
 .. ---------------------------------------------------------------------------
 
-======================================================================
+==========================================================================
 Run clean_02: make signoff from a clean checkout, stopped in the top's ECO
-======================================================================
+==========================================================================
 
 A fresh clone of commit 66a8fd3, with an empty build folder, ran
 ``make -j 2 signoff`` once, from 15:31 on 2026-12-22. It is the first run

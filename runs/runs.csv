@@ -70,3 +70,7 @@ part-route-07,part,routing,12,,,151.20,,14.1,0.0,-2.4,0,0,clean_02
 part-eco-07,part,eco,12,53586,7762,151.20,,14.1,0.0,9.8,,0,clean_02
 top-route-09,top,routing,12,,,312.12,,1.3,,-4.8,0,0,clean_02
 top-eco-09,top,eco,12,,,312.12,,7.2,0.0,3.9,,,clean_02
+part-route-08,part,routing,12,,,151.20,,12.1,0.0,-1.6,0,0,clean_03
+part-eco-08,part,eco,12,53581,7762,151.20,,12.1,0.0,10.0,,0,clean_03
+top-route-10,top,routing,12,,,312.12,,-4.0,-7.7,-2.2,0,0,clean_03
+top-eco-10,top,eco,12,14999,,312.12,,7.5,0.0,0.4,,0,clean_03
