@@ -104,7 +104,7 @@ the south pins' M6 jogs that no iteration clears and that detailed routing
 resolves (flow/route.tcl). The ECO's incremental global route did not pass
 the flag, and the global_route command sets it anew on each call, so the
 flag is needed on both -start_incremental and -end_incremental. With the
-flag on the start call alone, the same repair step, run again by hand on
+flag on the start call alone, the same repair step, run again on its own on
 this run's eco_round1.odb, stopped at the same line; with it on both, it
 ended with GRT-0115 (a warning) and wrote its database. Commit 896883d sets
 the flag on both calls at the top; the partition is unchanged. Detailed
