@@ -308,7 +308,7 @@ if {$step eq ""} {
     if {$clean} {
         puts "eco: [file tail $source] has nothing left to repair and stands as eco.odb"
     } else {
-        puts "eco: violators left after $rounds rounds; [file tail $source] stands as eco.odb and the sign-off judges it"
+        puts "eco: violators left at the judgement of round $round; [file tail $source] stands as eco.odb and the sign-off judges it"
     }
     file copy -force $source $build_dir/eco.odb
     file copy -force $spef $build_dir/eco.spef
@@ -386,35 +386,57 @@ if {$corner eq "SS"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
+# Gives each endpoint under the limit a buffer at its own pin, in up to
+# the given number of passes, and returns how many buffers it added.
+set hold_patches 0
+proc patch_hold_endpoints {passes} {
+    global hold_limit corner hold_patches
+    set added 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set pins {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+                              -slack_max [expr {$hold_limit - 0.001}]] {
+            set pin [$path_end pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            lappend pins [get_full_name $pin]
+        }
+        if {[llength $pins] == 0} {
+            break
+        }
+        foreach pin [lsort -unique $pins] {
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+                -buffer_name eco_hold_${corner}_$hold_patches -net_name eco_hold_net_${corner}_$hold_patches
+            incr hold_patches
+            incr added
+        }
+        estimate_parasitics -placement
+    }
+    return $added
+}
+
+# Endpoints under the limit on the extraction are patched at their own pins
+# before repair_timing runs. A buffer that repair_timing adds makes its
+# driver's net a changed one, which takes the placement estimate; that
+# estimate loads the driver more than its routed wire does, so every other
+# path through that driver reads slower than it is. In run clean_03's third
+# round at FF, a buffer on another load of u_config.g_staging[2].word[2]
+# raised the net's load from 12.2 to 17.6 fF in the estimate, and the scan
+# hop into u_config.rounded_re[0] read +15.4 ps where it stood at +0.4 ps
+# once routed, so that round left it as it was. A buffer at the endpoint's
+# own pin adds its own delay, which routing keeps.
+set first_patches [patch_hold_endpoints 1]
+puts "eco: $first_patches buffers at hold endpoints under the limit before repair_timing"
+
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # Endpoints that hold repair leaves (RSZ-0064) get buffers at their own pins.
 # repair_timing would not split a driver whose other loads have little setup
 # slack: a scan hop into ix_in_re[9] SI stayed at -8.8 ps at SS and -19.8 ps
-# at FF (run top_eco_06). Each pass adds one buffer at every pin still under
-# the limit.
-set hold_patches 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
-                          -slack_max [expr {$hold_limit - 0.001}]] {
-        set pin [$path_end pin]
-        if {[$pin is_top_level_port]} {
-            continue
-        }
-        lappend pins [get_full_name $pin]
-    }
-    if {[llength $pins] == 0} {
-        break
-    }
-    foreach pin [lsort -unique $pins] {
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
-            -buffer_name eco_hold_${corner}_$hold_patches -net_name eco_hold_net_${corner}_$hold_patches
-        incr hold_patches
-    }
-    estimate_parasitics -placement
-}
-puts "eco: $hold_patches buffers at hold endpoints that repair_timing left"
+# at FF (run top_eco_06).
+set late_patches [patch_hold_endpoints 3]
+puts "eco: $late_patches buffers at hold endpoints that repair_timing left"
 
 # Legalization moves only new, resized and moved cells. The setup repair
 # can move a cell it swaps onto another (run top_eco_06, XOR2x2 _09704_
