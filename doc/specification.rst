@@ -858,7 +858,13 @@ estimate and every other net the extraction (flow/stale_nets.tcl, commit 9a9807e
 run clean_02 the top's first round then ended at +3.9 ps of hold at FF after routing,
 where run clean_01 had missed by -22.7 ps. The top's incremental global routes allow
 congestion on both of their calls, as its routing stage does for the south pins' M6 jogs
-that detailed routing resolves. A database
+that detailed routing resolves. Each hold session first gives every endpoint under
+5 ps on the extraction a buffer at its own pin, and only then runs the hold repair: a
+buffer that the repair adds puts its driver's net on the placement estimate, which loads
+the driver more than its routed wire, so the other paths through that driver read slower
+than they are. In run clean_03 this left the scan hop into u_config.rounded_re[0] at
++0.4 ps at FF after a round that read it at +15.4 ps; with the buffers first, one round on
+that database gave +5.5 ps at FF (run eco_patch_01, commit 2ff94d4). A database
 passes with setup met, no slew violation and 5 ps of hold at every corner. With two
 corners in one session the port budgets' reference register is not the sign-off's, and
 a rerouted net can lose the detour that held a path (24 ps on a memory address, run

@@ -74,3 +74,4 @@ part-route-08,part,routing,12,,,151.20,,12.1,0.0,-1.6,0,0,clean_03
 part-eco-08,part,eco,12,53581,7762,151.20,,12.1,0.0,10.0,,0,clean_03
 top-route-10,top,routing,12,,,312.12,,-4.0,-7.7,-2.2,0,0,clean_03
 top-eco-10,top,eco,12,14999,,312.12,,7.5,0.0,0.4,,0,clean_03
+top-eco-11,top,eco,12,,,312.12,,7.2,0.0,5.5,,0,eco_patch_01
