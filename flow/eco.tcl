@@ -386,16 +386,19 @@ if {$corner eq "SS"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
-# Gives each endpoint under the limit a buffer at its own pin, in up to
-# the given number of passes, and returns how many buffers it added.
+# Gives each endpoint under the given slack in ps a buffer at its own pin,
+# in up to the given number of passes, and returns how many buffers it
+# added. A pass takes up to 1,000 endpoints of each clock group: at 50, as
+# first written, run eco_patch_02's top round 1 buffered 53 of its FF
+# endpoints under 10 ps and left the rest to a further round.
 set hold_patches 0
-proc patch_hold_endpoints {passes} {
-    global hold_limit corner hold_patches
+proc patch_hold_endpoints {below passes} {
+    global corner hold_patches
     set added 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         set pins {}
-        foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
-                              -slack_max [expr {$hold_limit - 0.001}]] {
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                              -slack_max [expr {$below - 0.001}]] {
             set pin [$path_end pin]
             if {[$pin is_top_level_port]} {
                 continue
@@ -416,8 +419,9 @@ proc patch_hold_endpoints {passes} {
     return $added
 }
 
-# Endpoints under the limit on the extraction are patched at their own pins
-# before repair_timing runs. A buffer that repair_timing adds makes its
+# Endpoints under the repair threshold on the extraction (the limit in the
+# partition, the margin at the top) are patched at their own pins before
+# repair_timing runs. A buffer that repair_timing adds makes its
 # driver's net a changed one, which takes the placement estimate; that
 # estimate loads the driver more than its routed wire does, so every other
 # path through that driver reads slower than it is. In run clean_03's third
@@ -425,9 +429,13 @@ proc patch_hold_endpoints {passes} {
 # raised the net's load from 12.2 to 17.6 fF in the estimate, and the scan
 # hop into u_config.rounded_re[0] read +15.4 ps where it stood at +0.4 ps
 # once routed, so that round left it as it was. A buffer at the endpoint's
-# own pin adds its own delay, which routing keeps.
-set first_patches [patch_hold_endpoints 1]
-puts "eco: $first_patches buffers at hold endpoints under the limit before repair_timing"
+# own pin adds its own delay, which routing keeps. At the top the threshold
+# is the margin: with the limit there, run clean_05's top ended at +4.3 ps
+# of hold at FF alone, and flat timing read the paths from the partitions'
+# merge outputs into u_merger 6 to 7 ps worse than the top alone did
+# (mrg_q[0] of u_part3 into mouth_q[36]: +5.4 ps alone, -1.6 ps flat).
+set first_patches [patch_hold_endpoints $repair_below 1]
+puts "eco: $first_patches buffers at hold endpoints under [format %.0f $repair_below] ps before repair_timing"
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
@@ -435,7 +443,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 # repair_timing would not split a driver whose other loads have little setup
 # slack: a scan hop into ix_in_re[9] SI stayed at -8.8 ps at SS and -19.8 ps
 # at FF (run top_eco_06).
-set late_patches [patch_hold_endpoints 3]
+set late_patches [patch_hold_endpoints $hold_limit 3]
 puts "eco: $late_patches buffers at hold endpoints that repair_timing left"
 
 # Legalization moves only new, resized and moved cells. The setup repair
