@@ -859,12 +859,17 @@ run clean_02 the top's first round then ended at +3.9 ps of hold at FF after rou
 where run clean_01 had missed by -22.7 ps. The top's incremental global routes allow
 congestion on both of their calls, as its routing stage does for the south pins' M6 jogs
 that detailed routing resolves. Each hold session first gives every endpoint under
-5 ps on the extraction a buffer at its own pin, and only then runs the hold repair: a
-buffer that the repair adds puts its driver's net on the placement estimate, which loads
-the driver more than its routed wire, so the other paths through that driver read slower
-than they are. In run clean_03 this left the scan hop into u_config.rounded_re[0] at
-+0.4 ps at FF after a round that read it at +15.4 ps; with the buffers first, one round on
-that database gave +5.5 ps at FF (run eco_patch_01, commit 2ff94d4). A database
+its threshold on the extraction a buffer at its own pin, and only then runs the hold
+repair: a buffer that the repair adds puts its driver's net on the placement estimate,
+which loads the driver more than its routed wire, so the other paths through that driver
+read slower than they are. In run clean_03 this left the scan hop into
+u_config.rounded_re[0] at +0.4 ps at FF after a round that read it at +15.4 ps; with the
+buffers first, one round on that database gave +5.5 ps at FF (run eco_patch_01, commit
+2ff94d4). The threshold is the 5 ps limit in the partition and the 10 ps margin at the
+top: with the limit at the top, run clean_05 ended at +4.3 ps at FF alone, and flat
+timing read the partitions' merge outputs into u_merger 6 to 7 ps worse than the top
+alone (-1.6 ps). With the margin, one round on clean_05's top database gave +9.8 ps at
+FF and left setup at +7.5 ps (run eco_patch_02, commit 15112ee). A database
 passes with setup met, no slew violation and 5 ps of hold at every corner. With two
 corners in one session the port budgets' reference register is not the sign-off's, and
 a rerouted net can lose the detour that held a path (24 ps on a memory address, run

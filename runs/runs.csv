@@ -75,3 +75,8 @@ part-eco-08,part,eco,12,53581,7762,151.20,,12.1,0.0,10.0,,0,clean_03
 top-route-10,top,routing,12,,,312.12,,-4.0,-7.7,-2.2,0,0,clean_03
 top-eco-10,top,eco,12,14999,,312.12,,7.5,0.0,0.4,,0,clean_03
 top-eco-11,top,eco,12,,,312.12,,7.2,0.0,5.5,,0,eco_patch_01
+part-route-09,part,routing,12,,,151.20,,12.1,0.0,-1.6,0,0,clean_05
+part-eco-09,part,eco,12,53576,7761,151.20,,12.1,0.0,5.8,,0,clean_05
+top-route-11,top,routing,12,,,312.12,,-3.8,-7.5,-2.2,0,0,clean_05
+top-eco-12,top,eco,12,14901,,312.12,,8.5,0.0,4.3,,0,clean_05
+top-eco-13,top,eco,12,,,312.12,,7.5,0.0,9.8,,0,eco_patch_02

@@ -77,8 +77,9 @@ typical-only views and are estimates.
 ## Status
 
 The design is not signed off: the partition is, and the top has nothing open but its
-'tool:' rows. All figures come from run clean_03 (flow of commit 896883d, the top's final
-stage of 267116b, the checks' make dependency of 183656f).
+'tool:' rows. The table's figures and the closed items come from run clean_03 (flow of
+commit 896883d, the top's final stage of 267116b, the checks' make dependency of
+183656f); each open item names its own run.
 
 Closed: the specification and bit-exact model, the full RTL of both levels at width 12
 (frozen), the self-checking testbench with eleven runs that pass at both levels, SDC for
@@ -93,23 +94,35 @@ the gate-level bench, and its grid within its share of the drop budget. Flat tim
 the scan flush of all 28 chains, the scan isolation proof, every own check and every
 fault case passed on these databases, and `make handoff` built the views, the timing
 reports and the drop maps from them.
-CI runs `make -j 8 check` in about 15 minutes.
+CI runs `make -j 8 check` in about 10 minutes (8 minutes on a clean clone of commit
+aac5813).
+
+The flow at the head of main has changed since run clean_03 in the ECO stage only
+(commits 2ff94d4 and 15112ee): each hold session buffers the endpoints under a threshold
+at their own pins before repair_timing, whose own buffers put their drivers' nets on the
+placement estimate and read other paths through them as slower than they are (runs
+eco_patch_01 and eco_patch_02).
 
 Open:
 
-- The one-command run did not end by itself. The checks that `make signoff` starts after
-  the two sign-off runs depended on the phony sign-off targets, so their own make ran the
-  partition's sign-off a second time (SIGNOFF PASS again), which emptied its folder while
-  ir_sum read it, and would have run the top's again; the run was stopped there. The
-  dependency is mended (commit 183656f) and the checks and `make handoff` ran by make in
-  the same build folder, but no single command has yet run from a fresh clone to the end
-  of `make handoff`. From run clean_03's times that takes about 3 hours.
-- The top's hold at FF is +0.4 ps in its sign-off (u_config.rounded_re[0] scan input):
-  the ECO stage ended after its three rounds above its 0 ps target but under its own 5 ps
-  limit, and flat timing reads the block's hold at FF (see the table).
-- Runs at the same thread counts did not repeat exactly: runs clean_02 and clean_03 placed
-  the partition 0.4 um of wire length apart, and routing and timing followed (partition
-  setup +14.1 against +12.1 ps, one ECO round against two).
+- No single command has yet run from a fresh clone to the end of `make handoff`. Run
+  clean_05, `make -j 2 signoff` from a fresh clone of commit 2ff94d4, ran untouched for
+  2 hours 31 minutes: SIGNOFF PASS at the partition (hold +5.8 ps at FF) and SIGNOFF
+  OPEN at the top with only its 'tool:' groups (setup +8.5 ps, hold +4.3 ps at FF, was
+  +0.4 ps). Flat timing then missed hold at FF by -1.6 ps on the partitions' merge
+  outputs into u_merger, which the top alone reads 6 to 7 ps better through the
+  partition's FF view (cause not traced), so the command ended with exit status 2 and
+  built no hand-off. Commit 15112ee buffers the top's endpoints under its 10 ps margin:
+  on clean_05's top database one ECO round gave top hold +9.8 ps at FF and flat FF hold
+  +2.1 ps, with setup +8.7 ps at the top and +8.7 ps flat (run eco_patch_02, timing
+  groups only). That flow has not run from a fresh clone.
+- The top's hold at FF in the released databases is +0.4 ps in its sign-off
+  (u_config.rounded_re[0] scan input, run clean_03).
+- Runs at the same thread counts repeat in part: run clean_05 repeated clean_03's
+  partition exactly up to its routed database (same content), and the top's synthesis,
+  floorplan and placement, but the top's clock tree stage wrote a database of other
+  content with the same log, and its detailed routing parted from there. Runs clean_02
+  and clean_03 had placed the partition 0.4 um of wire length apart.
 - The stepped ECO route (commit ebcb8e6) gains only where its first pass leaves fewer than
   the router's 100 violations; in the top's first round (333 nets, 430 violations) the
   following passes swept the die again (23 minutes at 12 threads, run clean_03).
@@ -122,13 +135,14 @@ Open:
 
 Known tool limits: the sign-off's placement and macro-overlap checks take each partition's
 whole bounding box as occupied, because the kit's technology LEF has no OVERLAP layer, so
-the hub's cells in the notches read as overlaps (1,178 and 87,069 in run clean_03).
+the hub's cells in the notches read as overlaps (1,178 and 87,069 in run clean_03, 1,177
+and 86,954 in run clean_05).
 scripts/check_top_placement.tcl stands in for both. The top's DRC draws the memories
 inside the partitions as empty cells, without their LEF pins, so the partition's via pads
 on those pins read as 2,916 M4 width and 20 M4 spacing markers; scripts/check_nested_pins.py
 stands in, and shows that every marker lies on such a pin. These are the rows in
-signoff/pending that start with 'tool:', tried again under signoff 1.6d in run clean_03
-with the same result. The global router closes the top routing layer over a block whose
+signoff/pending that start with 'tool:', tried again under signoff 1.6d in runs clean_03
+and clean_05 with the same result. The global router closes the top routing layer over a block whose
 obstructions reach the layer below it, which is why the abstract stops at M5.
 
 ## Tools
