@@ -82,7 +82,7 @@ EARLY_OWN_CHECKS := xprop slvt exchange_latency utilization
 own-checks-early: build/part/place.odb build/part/synth.v build/top/synth.v | flow-check
 	$(MAKE) --no-print-directory OWN_CHECK_PART_DB=build/part/place.odb OWN_CHECK_PART_NETLIST=build/part/synth.v \
 	    OWN_CHECK_TOP_NETLIST=build/top/synth.v \
-	    $(foreach name,$(EARLY_OWN_CHECKS),own-check-$(name) own-check-$(name)-fault) own-check-ir_sum-fault ir-map-fault
+	    $(foreach name,$(EARLY_OWN_CHECKS),own-check-$(name) own-check-$(name)-fault) own-check-ir_sum-fault ir-map-fault view-arcs-fault
 	$(MAKE) --no-print-directory PART_DB=build/part/place.odb scan-netlist-part
 	$(MAKE) --no-print-directory PART_NETLIST=build/scan/part_layout.v scan-flush-part scan-flush-fault
 	$(MAKE) --no-print-directory scan-isolation-fault
@@ -116,7 +116,7 @@ include flow/handoff.mk
 # both runs have ended; under make -j they would start at once and fail on
 # missing files. Each check runs even where another fails (-k).
 SIGNOFF_CHECKS := flat-timing scan-flush scan-isolation own-checks check-top-placement check-top-placement-fault \
-         check-floorplan check-floorplan-top-fault ir-map-fault grid-estimate-fault handoff-timing-fault \
+         check-floorplan check-floorplan-top-fault ir-map-fault grid-estimate-fault handoff-timing-fault view-arcs-fault \
          check-nested-pins check-nested-pins-fault
 
 signoff: signoff-part signoff-top

@@ -27,7 +27,11 @@ reports of Section 11 come from the sign-off runs of the same databases.
    cdeq_top.gds                    layout of the block with the partition merged in
    cdeq_top.lef                    abstract of the block (Section 10)
    cdeq_top_SS.lib, _TT.lib,       timing model of the block at each corner, func
-   _FF.lib                         mode, one corner written in each session
+   _FF.lib                         mode, one corner written in each session; the
+                                   clock-to-output arcs give the longest arrival
+                                   at SS and the shortest at TT and FF
+   cdeq_top_TT.longest.lib,        the TT and FF models with the longest
+   _FF.longest.lib                 clock-to-output arrival, as written
    cdeq_top.v, cdeq_part.v         gate-level netlists of both levels
    cdeq_top.spef, cdeq_part.spef   extracted parasitics of both levels
    cdeq_top.func.sdc,              constraints of the block in both modes, and its
@@ -454,7 +458,12 @@ session sees, so in flat timing the partitions' registers take part in that mean
 the port paths do not read exactly as in the top alone. The
 block's own Liberty (cdeq_top_*.lib) is written in func mode only, from the clock
 constraints without the ports' driving cells, because the model would otherwise count
-the driving cell of the clock port into every arc. It has no shift-mode arcs.
+the driving cell of the clock port into every arc. It has no shift-mode arcs. The model writer gives each clock-to-output arc one
+table, at the longest arrival at the port; the TT and FF models, which hold analyses
+read, have those tables lowered by each output's spread between its longest and its
+shortest arrival (cdeq_top_*.spread.tsv), so that they give the shortest arrival. The
+partition's views, by which the top alone is timed, are written the same way
+(Colac-CDEQ Specification, Section 11.3).
 
 12 Estimates
 ============

@@ -869,7 +869,19 @@ buffers first, one round on that database gave +5.5 ps at FF (run eco_patch_01, 
 top: with the limit at the top, run clean_05 ended at +4.3 ps at FF alone, and flat
 timing read the partitions' merge outputs into u_merger 6 to 7 ps worse than the top
 alone (-1.6 ps). With the margin, one round on clean_05's top database gave +9.8 ps at
-FF and left setup at +7.5 ps (run eco_patch_02, commit 15112ee). A database
+FF and left setup at +7.5 ps (run eco_patch_02, commit 15112ee). That gap came from
+the partition's timing views: write_timing_model, as installed, gives each
+clock-to-output arc one table, the longest arrival at the port, and the top read that
+arrival for hold as well. On clean_05's partition the FF view gave mrg_q[0] 230.1 ps at
+its smallest load, where the shortest arrival is 219.8 ps. The TT and FF views, which
+the hold analyses read, therefore have each clocked output's clock-to-output tables
+lowered by that output's spread between its longest and shortest arrival of the same
+edge, 7.9 to 13.4 ps on clean_05's partition at FF (flow/view_arcs.tcl,
+scripts/view_min_arcs.py). With that FF view the top alone read clean_05's merge outputs
+at -2.9 ps of hold, 1.3 ps worse than flat timing (run view_arcs_01). The SS view keeps
+the longest arrival, since setup is judged there, so the top alone reads hold at SS on
+the partitions' outputs at their longest arrival, and only the flat hand-off reports
+time it. A database
 passes with setup met, no slew violation and 5 ps of hold at every corner. With two
 corners in one session the port budgets' reference register is not the sign-off's, and
 a rerouted net can lose the detour that held a path (24 ps on a memory address, run

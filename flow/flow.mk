@@ -60,7 +60,7 @@ $(PART_SETTINGS): flow/settings.tcl FORCE
 OPENROAD_RUN = THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_init -exit
 openroad_threads = THREADS=$(1) $(OPENROAD) -threads $(1) -no_init -exit
 
-.PHONY: part-synth part-floorplan part-pdn part-place part-early widths \
+.PHONY: view-arcs-fault part-synth part-floorplan part-pdn part-place part-early widths \
         top-synth top-floorplan top-pdn top-place top-early check-floorplan check-floorplan-fault \
         part-picture top-picture part-views part-cts part-route \
         part-eco part-final part-gds top-cts top-route top-eco top-final top-gds
@@ -175,9 +175,42 @@ TOP_SETUP := flow/setup.tcl flow/libraries.tcl flow/settings.tcl constraints/cde
 build/part/cdeq_part.lef: build/part/pdn.odb $(call src,flow/part_abstract.tcl $(PART_SETUP)) $(PART_SETTINGS)
 	LEVEL=part ABSTRACT_SOURCE=pdn $(OPENROAD_RUN) flow/part_abstract.tcl > build/part/abstract.log 2>&1 || (tail -20 build/part/abstract.log; exit 1)
 
+# Timing views, one session a corner, from the routed partition. At TT and
+# FF, the hold corners, their clock-to-output arcs take the shortest arrival
+# (flow/view_arcs.tcl).
+VIEW_ARCS := flow/view_arcs.tcl scripts/view_min_arcs.py
+
 # Timing views, one session a corner, from the routed partition
-build/part/cdeq_part_%.lib: build/part/final.odb $(call src,flow/part_views.tcl $(PART_SETUP)) $(PART_SETTINGS)
+build/part/cdeq_part_%.lib: build/part/final.odb $(call src,flow/part_views.tcl $(VIEW_ARCS) $(PART_SETUP)) $(PART_SETTINGS)
 	LEVEL=part CORNER=$* $(OPENROAD_RUN) flow/part_views.tcl > build/part/views_$*.log 2>&1 || (tail -20 build/part/views_$*.log; exit 1)
+
+# The rewrite must lower a fixture's tables by its spreads, and stop on a
+# clocked output without a spread, a spread for no such output, a missing
+# edge, a negative or unread spread, a view not in ps and a table split over
+# lines.
+VIEW_ARCS_FAULT := build/check/view_arcs
+VIEW_ARCS_CASES := tests/cases/view_arcs
+
+view-arcs-fault:
+	rm -rf $(VIEW_ARCS_FAULT) && mkdir -p $(VIEW_ARCS_FAULT)
+	$(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_CASES)/view.lib $(VIEW_ARCS_CASES)/spread.tsv $(VIEW_ARCS_FAULT)/good.lib
+	grep -q 'values("222.00000,224.00000");' $(VIEW_ARCS_FAULT)/good.lib
+	grep -q 'values("7.00000,11.00000");' $(VIEW_ARCS_FAULT)/good.lib
+	sed 's/^q\[0\]/q[1]/' $(VIEW_ARCS_CASES)/spread.tsv > $(VIEW_ARCS_FAULT)/other_port.tsv
+	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_CASES)/view.lib $(VIEW_ARCS_FAULT)/other_port.tsv $(VIEW_ARCS_FAULT)/bad.lib
+	sed 's/9.0000$$/-/' $(VIEW_ARCS_CASES)/spread.tsv > $(VIEW_ARCS_FAULT)/no_fall.tsv
+	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_CASES)/view.lib $(VIEW_ARCS_FAULT)/no_fall.tsv $(VIEW_ARCS_FAULT)/bad.lib
+	sed 's/\t8.0000/\t-8.0000/' $(VIEW_ARCS_CASES)/spread.tsv > $(VIEW_ARCS_FAULT)/negative.tsv
+	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_CASES)/view.lib $(VIEW_ARCS_FAULT)/negative.tsv $(VIEW_ARCS_FAULT)/bad.lib
+	sed 's/\t8.0000/\t8.O/' $(VIEW_ARCS_CASES)/spread.tsv > $(VIEW_ARCS_FAULT)/unread.tsv
+	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_CASES)/view.lib $(VIEW_ARCS_FAULT)/unread.tsv $(VIEW_ARCS_FAULT)/bad.lib
+	sed 's/"1ps"/"1ns"/' $(VIEW_ARCS_CASES)/view.lib > $(VIEW_ARCS_FAULT)/ns.lib
+	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_FAULT)/ns.lib $(VIEW_ARCS_CASES)/spread.tsv $(VIEW_ARCS_FAULT)/bad.lib
+	sed 's/values("230.00000,232.00000");/values("230.00000, \\\n232.00000");/' $(VIEW_ARCS_CASES)/view.lib > $(VIEW_ARCS_FAULT)/split.lib
+	grep -q '^232.00000");' $(VIEW_ARCS_FAULT)/split.lib
+	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_FAULT)/split.lib $(VIEW_ARCS_CASES)/spread.tsv $(VIEW_ARCS_FAULT)/bad.lib
+	test ! -e $(VIEW_ARCS_FAULT)/bad.lib
+	@echo "view-arcs-fault: the rewrite lowered the fixture's arcs and stopped on each bad input, as it must"
 
 PART_VIEWS       := build/part/cdeq_part.lef build/part/cdeq_part_SS.lib build/part/cdeq_part_TT.lib build/part/cdeq_part_FF.lib
 part-views: $(PART_VIEWS)
@@ -190,7 +223,7 @@ part-views: $(PART_VIEWS)
 ROUTE_VIEW_DIR := build/part/route_views
 ROUTE_VIEWS    := $(foreach corner,SS TT FF,$(ROUTE_VIEW_DIR)/cdeq_part_$(corner).lib)
 
-$(ROUTE_VIEW_DIR)/cdeq_part_%.lib: build/part/route.odb $(call src,flow/part_views.tcl $(PART_SETUP)) $(PART_SETTINGS)
+$(ROUTE_VIEW_DIR)/cdeq_part_%.lib: build/part/route.odb $(call src,flow/part_views.tcl $(VIEW_ARCS) $(PART_SETUP)) $(PART_SETTINGS)
 	mkdir -p $(ROUTE_VIEW_DIR)
 	LEVEL=part CORNER=$* VIEW_SOURCE=route VIEW_DIR=$(ROUTE_VIEW_DIR) $(OPENROAD_RUN) flow/part_views.tcl \
 	    > $(ROUTE_VIEW_DIR)/views_$*.log 2>&1 || (tail -20 $(ROUTE_VIEW_DIR)/views_$*.log; exit 1)

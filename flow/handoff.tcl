@@ -2,6 +2,7 @@
 # handoff.tcl: the block's abstract and timing views for integration
 # ---------------------------------------------------------------------------
 source flow/setup.tcl
+source flow/view_arcs.tcl
 read_db $build_dir/final.odb
 source $platform_dir/setRC.tcl
 set handoff_dir build/handoff
@@ -16,5 +17,5 @@ if {$::env(VIEW) eq "lef"} {
     set ::clock_tree_built 1
     read_sdc constraints/cdeq_top.func.sdc
     read_spef $build_dir/final.spef
-    write_timing_model -library_name cdeq_top_$corner -cell_name cdeq_top $handoff_dir/cdeq_top_$corner.lib
+    write_view cdeq_top_$corner cdeq_top $handoff_dir/cdeq_top_$corner.lib $corner
 }

@@ -4,6 +4,7 @@
 # One session per corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output and hide hold misses at the top.
 source flow/setup.tcl
+source flow/view_arcs.tcl
 set source   [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_dir}]
 read_db $build_dir/$source.odb
@@ -22,4 +23,4 @@ if {$source in {final route}} {
     estimate_parasitics -placement
 }
 file mkdir $view_dir
-write_timing_model -library_name cdeq_part_$corner -cell_name cdeq_part $view_dir/cdeq_part_$corner.lib
+write_view cdeq_part_$corner cdeq_part $view_dir/cdeq_part_$corner.lib $corner

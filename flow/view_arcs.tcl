@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------------
+# view_arcs.tcl: shortest clock-to-output arcs for the hold corners' views
+# ---------------------------------------------------------------------------
+# write_timing_model, as installed, gives each clock-to-output arc one table:
+# the longest arrival at the port, without derates. A level that reads the
+# view then takes that longest arrival for hold as well. On run clean_05's
+# partition the FF view gave mrg_q[0] 230.1 ps where its shortest arrival is
+# 219.8 ps, and the top read that merge output into u_merger 7 ps better
+# than flat timing did. At the corners named in view_hold_corners, each
+# arc's tables are moved down by that port's spread (longest less shortest
+# arrival of the same edge at the same load), by scripts/view_min_arcs.py.
+# The slow corner's view keeps the longest arrival, since setup is judged
+# there.
+set view_hold_corners {TT FF}
+
+# One row a clocked output: port, rise spread, fall spread (ps), each the
+# longest less the shortest arrival launched by a clock, without derates.
+proc write_output_spread {file} {
+    unset_timing_derate
+    set out [open $file w]
+    puts $out "# port\trise_spread_ps\tfall_spread_ps (written by flow/view_arcs.tcl)"
+    set rows 0
+    foreach port [get_ports -filter "direction == output"] {
+        set name [get_full_name $port]
+        set row [list $name]
+        set found 0
+        foreach rf {rise fall} {
+            set arrival [dict create]
+            foreach mm {min max} {
+                set ends [find_timing_paths -unconstrained -path_delay $mm \
+                              -from [all_clocks] -${rf}_to $port]
+                if {[llength $ends] == 1} {
+                    dict set arrival $mm [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+                }
+            }
+            if {[dict size $arrival] == 2} {
+                lappend row [format %.4f [expr {[dict get $arrival max] - [dict get $arrival min]}]]
+                incr found
+            } elseif {[dict size $arrival] == 1} {
+                error "view_arcs: $name $rf has a [dict keys $arrival] path only"
+            } else {
+                lappend row -
+            }
+        }
+        if {$found > 0} {
+            puts $out [join $row "\t"]
+            incr rows
+        }
+    }
+    close $out
+    if {$rows == 0} {
+        error "view_arcs: no clocked output in the design"
+    }
+    puts "view_arcs: clock-to-output spread of $rows outputs in $file"
+}
+
+# Write the view; at a hold corner, give its clock-to-output arcs the
+# shortest arrival.
+proc write_view {lib_name cell_name file corner} {
+    global view_hold_corners
+    write_timing_model -library_name $lib_name -cell_name $cell_name $file
+    if {$corner in $view_hold_corners} {
+        set spread [file rootname $file].spread.tsv
+        write_output_spread $spread
+        file rename -force $file [file rootname $file].longest.lib
+        set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+        puts [exec $python scripts/view_min_arcs.py [file rootname $file].longest.lib $spread $file]
+    }
+}
