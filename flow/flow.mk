@@ -198,6 +198,8 @@ view-arcs-fault:
 	grep -q 'values("7.00000,11.00000");' $(VIEW_ARCS_FAULT)/good.lib
 	sed 's/^q\[0\]/q[1]/' $(VIEW_ARCS_CASES)/spread.tsv > $(VIEW_ARCS_FAULT)/other_port.tsv
 	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_CASES)/view.lib $(VIEW_ARCS_FAULT)/other_port.tsv $(VIEW_ARCS_FAULT)/bad.lib
+	{ cat $(VIEW_ARCS_CASES)/spread.tsv; printf 'q[1]\t1.0000\t1.0000\n'; } > $(VIEW_ARCS_FAULT)/extra_port.tsv
+	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_CASES)/view.lib $(VIEW_ARCS_FAULT)/extra_port.tsv $(VIEW_ARCS_FAULT)/bad.lib
 	sed 's/9.0000$$/-/' $(VIEW_ARCS_CASES)/spread.tsv > $(VIEW_ARCS_FAULT)/no_fall.tsv
 	! $(PYTHON) scripts/view_min_arcs.py $(VIEW_ARCS_CASES)/view.lib $(VIEW_ARCS_FAULT)/no_fall.tsv $(VIEW_ARCS_FAULT)/bad.lib
 	sed 's/\t8.0000/\t-8.0000/' $(VIEW_ARCS_CASES)/spread.tsv > $(VIEW_ARCS_FAULT)/negative.tsv
