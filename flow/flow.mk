@@ -254,11 +254,13 @@ build/top/cts.odb: build/top/place.odb $(call src,flow/cts.tcl flow/clock_leaves
 build/top/route.odb: build/top/cts.odb $(call src,flow/route.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(call openroad_threads,$(TOP_ROUTE_THREADS)) flow/route.tcl > build/top/route.log 2>&1 || (tail -20 build/top/route.log; exit 1)
 
-# The top's ECO repairs against the routed partition's views.
-build/top/eco.odb: build/top/route.odb $(PART_VIEWS) $(call src,flow/eco.tcl flow/stale_nets.tcl flow/reports.tcl $(TOP_SETUP))
+# The top's ECO repairs against the routed partition's views. It follows
+# their content, through stamps, so that views written again the same redo
+# nothing.
+build/top/eco.odb: build/top/route.odb $(call src,$(PART_VIEWS) flow/eco.tcl flow/stale_nets.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top CORNERS="SS FF" $(call openroad_threads,$(TOP_ECO_THREADS)) flow/eco.tcl > build/top/eco.log 2>&1 || (tail -20 build/top/eco.log; exit 1)
 
-build/top/final.odb: build/top/$(TOP_FINAL_SOURCE).odb $(PART_VIEWS) $(call src,flow/finish.tcl flow/port_paths.tcl flow/reports.tcl $(TOP_SETUP))
+build/top/final.odb: build/top/$(TOP_FINAL_SOURCE).odb $(call src,$(PART_VIEWS) flow/finish.tcl flow/port_paths.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top CORNERS="SS FF" FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(OPENROAD_RUN) flow/finish.tcl > build/top/finish.log 2>&1 || (tail -20 build/top/finish.log; exit 1)
 
 build/top/final.gds: build/top/final.odb build/part/final.gds $(call src,flow/gds.py)

@@ -14,12 +14,18 @@
 set view_hold_corners {TT FF}
 
 # One row a clocked output: port, rise spread, fall spread (ps), each the
-# longest less the shortest arrival launched by a clock, without derates.
+# longest less the shortest arrival launched by a clock, without derates. An
+# edge with a shortest path only, such as a scan output whose setup the func
+# mode leaves out, gets 0: its arc can only carry that arrival (run
+# clean_06's top: scan_out[27] 529.8 ps at 1.44 fF in the TT view, 529.7 ps
+# at its output buffer on the shortest path). An edge with a longest path
+# only stops the run.
 proc write_output_spread {file} {
     unset_timing_derate
     set out [open $file w]
     puts $out "# port\trise_spread_ps\tfall_spread_ps (written by flow/view_arcs.tcl)"
     set rows 0
+    set min_only 0
     foreach port [get_ports -filter "direction == output"] {
         set name [get_full_name $port]
         set row [list $name]
@@ -36,8 +42,12 @@ proc write_output_spread {file} {
             if {[dict size $arrival] == 2} {
                 lappend row [format %.4f [expr {[dict get $arrival max] - [dict get $arrival min]}]]
                 incr found
-            } elseif {[dict size $arrival] == 1} {
-                error "view_arcs: $name $rf has a [dict keys $arrival] path only"
+            } elseif {[dict exists $arrival min]} {
+                lappend row 0.0000
+                incr found
+                incr min_only
+            } elseif {[dict exists $arrival max]} {
+                error "view_arcs: $name $rf has a longest path only"
             } else {
                 lappend row -
             }
@@ -51,7 +61,8 @@ proc write_output_spread {file} {
     if {$rows == 0} {
         error "view_arcs: no clocked output in the design"
     }
-    puts "view_arcs: clock-to-output spread of $rows outputs in $file"
+    puts "view_arcs: clock-to-output spread of $rows outputs in $file\
+          ($min_only edges with a shortest path only, spread 0)"
 }
 
 # Write the view; at a hold corner, give its clock-to-output arcs the
