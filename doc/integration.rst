@@ -13,7 +13,7 @@ hardened partition (cdeq_part) sit around a central hub that holds the top's own
 and four profile memories. The function, the registers and the port behaviour are
 given in Colac-CDEQ Specification and Colac-CDEQ Interface. This document gives what
 the chip needs to place, supply, clock, reset, test and time the block, for release
-1.0.
+1.2.
 
 The views handed over for the release are listed in Table 1. They are written from the
 final databases of both levels by the hand-off targets of the Makefile, and the timing
@@ -160,21 +160,21 @@ profile with all four partitions busy. The SRAMs are counted at the kit Liberty'
 power plus the specification's 1.2 mW for each 32x46, 2.0 mW for each 128x64 or
 64x64 and 1.5 mW for each 256x32 memory, so the memories' share is pessimistic. The
 latest figures are given in Table 6, each with its run. They come from the one-command
-run clean_03 (both sign-off runs and checks/ir_sum.py on them).
+run clean_06 (both sign-off runs and checks/ir_sum.py on them).
 
 .. table:: Table 6. Power and static IR drop at peak load, SS corner, 0.63 V
 
    ==================================================  ==============  =======================
    Quantity                                            Figure          Run
    ==================================================  ==============  =======================
-   block power at peak workload (mW)                   347.2           clean_03
-   one partition at peak workload (mW)                 80.1            clean_03
-   current in each rail (A)                            0.551           clean_03
-   top drop on VDD, share 2.0% (%)                     0.983           clean_03
-   top drop on VSS, share 2.0% (%)                     1.126           clean_03
-   partition drop on VDD, share 0.4% (%)               0.329           clean_03
-   partition drop on VSS, share 0.4% (%)               0.376           clean_03
-   both levels at 1.25 times peak power, limit 3% (%)  1.88            clean_03, ir_sum
+   block power at peak workload (mW)                   347.2           clean_06
+   one partition at peak workload (mW)                 80.1            clean_06
+   current in each rail (A)                            0.551           clean_06
+   top drop on VDD, share 2.0% (%)                     0.983           clean_06
+   top drop on VSS, share 2.0% (%)                     1.126           clean_06
+   partition drop on VDD, share 0.4% (%)               0.329           clean_06
+   partition drop on VSS, share 0.4% (%)               0.376           clean_06
+   both levels at 1.25 times peak power, limit 3% (%)  1.88            clean_06, ir_sum
    ==================================================  ==============  =======================
 
 The drop limit of 3% per rail at 1.25 times peak power is 2.4% at peak power, because
@@ -218,22 +218,22 @@ Each partition's clock pin has a leaf buffer of its own in the hub, at the corne
 its notch, so that the pin sees about 20 ps of slew at TT (run top_route_07); the
 partitions' timing views give a clock-to-output that does not follow the slew at
 that pin.
-The core clock reaches the top's registers 524 ps after its pin at SS on average (run
-clean_03). The chip's tree sees the mean insertion delays of Table 8. The range over every
+The core clock reaches the top's registers 523 ps after its pin at SS on average (run
+clean_06). The chip's tree sees the mean insertion delays of Table 8. The range over every
 register and SRAM clock pin of the flat design comes from the hand-off timing reports
 of the rebuilt top and is not given yet.
 
-.. table:: Table 8. Mean insertion delay at the top's registers, run clean_03
+.. table:: Table 8. Mean insertion delay at the top's registers, run clean_06
 
    ========  ======  ===========================
    Clock     Corner  Mean at the top's registers
    ========  ======  ===========================
-   clk       SS      523.6 ps
-   clk       TT      396.0 ps
-   clk       FF      324.8 ps
-   axi_aclk  SS      564.4 ps
-   axi_aclk  TT      426.3 ps
-   axi_aclk  FF      350.2 ps
+   clk       SS      523.1 ps
+   clk       TT      395.4 ps
+   clk       FF      324.2 ps
+   axi_aclk  SS      558.4 ps
+   axi_aclk  TT      421.2 ps
+   axi_aclk  FF      345.6 ps
    ========  ======  ===========================
 
 The port budgets of Section 9 count from the mean clock arrival at the block's
@@ -436,19 +436,19 @@ slack, the total negative slack and the failing endpoints of every clock group, 
 the worst paths of each group, the clock latency at the registers and the parasitic
 annotation. The latest worst slack of each scope, over both clock groups, is given in
 Table 13, from ``make handoff`` on the netlists and extractions of the sign-off runs of
-run clean_03.
+run clean_06.
 
 .. table:: Table 13. Worst slack (ps)
 
    =====  =====  ========  =======  =======  =======
    Scope  Mode   Setup SS  Hold SS  Hold TT  Hold FF
    =====  =====  ========  =======  =======  =======
-   part   func   +12.1     +14.7    +14.9    +10.0
-   part   shift  +9,071.1  +15.5    +16.2    +10.0
-   top    func   +8.8      +10.9    +8.3     +0.4
-   top    shift  +4,713.7  +19.3    +16.6    +3.9
-   flat   func   +8.8      +7.1     +8.3     +0.4
-   flat   shift  +4,713.7  +9.5     +9.3     +3.8
+   part   func   +12.1     +15.0    +12.5    +5.8
+   part   shift  +9,071.1  +15.6    +16.1    +8.7
+   top    func   +7.2      +15.7    +16.6    +9.3
+   top    shift  +4,742.8  +18.8    +15.4    +10.0
+   flat   func   +7.2      +6.9     +6.8     +2.6
+   flat   shift  +4,742.8  +7.1     +7.0     +2.3
    =====  =====  ========  =======  =======  =======
 
 Flat timing is the reference for the chip. The top alone leaves out the paths inside
@@ -527,10 +527,11 @@ project standing in. They are listed in Table 15.
    ========================  =========================================  =======================================
 
 The other open items are the rows of signoff/pending, each with its figure, from the
-top's full sign-off in run clean_03 (verdict SIGNOFF OPEN with only the 'tool:' groups
-open). The clock-pin slew at TT, open until run signoff_08, is met (45.3 ps against
-60 ps). The top's hold at FF is met by +0.4 ps only (u_config.rounded_re[0], a scan
-input), alone and flat.
+top's full sign-off in run clean_06 (verdict SIGNOFF OPEN with only the 'tool:' groups
+open). The clock-pin slew at TT, open until run signoff_08, is met (46.1 ps against
+60 ps). Hold at FF is met by +9.3 ps in the top alone and by +2.6 ps flat, on the scan
+input path from scan_in[2] into u_merger.hold_i2[4], whose input delay counts from a
+mean clock arrival that differs between the two sessions (Section 11).
 
 These limits are known besides the open items:
 

@@ -881,7 +881,9 @@ scripts/view_min_arcs.py). With that FF view the top alone read clean_05's merge
 at -2.9 ps of hold, 1.3 ps worse than flat timing (run view_arcs_01). The SS view keeps
 the longest arrival, since setup is judged there, so the top alone reads hold at SS on
 the partitions' outputs at their longest arrival, and only the flat hand-off reports
-time it. A database
+time it. With these views the routed top of run clean_06 read -7.0 ps at FF, its ECO
+ended at +9.3 ps, and flat timing read +2.6 ps at FF, on a scan input path, with the
+merge outputs no longer among its ten worst paths (commit 2dff43f). A database
 passes with setup met, no slew violation and 5 ps of hold at every corner. With two
 corners in one session the port budgets' reference register is not the sign-off's, and
 a rerouted net can lose the detour that held a path (24 ps on a memory address, run
@@ -1094,33 +1096,39 @@ configuration's pending list.
    ===================  ==========================================  ==================================================
    Check                Command                                     Result
    ===================  ==========================================  ==================================================
-   full sign-off        signoff run, each level (runs signoff_01    partition (signoff_04) SIGNOFF PASS, 28 checks
-                        and signoff_04)                             passed. Top: see run signoff_01
+   full sign-off        signoff run, each level, within             partition SIGNOFF PASS, 29 checks passed; top
+                        make -j 2 signoff (run clean_06)            SIGNOFF OPEN, 27 passed, open only the three
+                                                                    'tool:' groups
    bench                within the sign-off runs                    top 15 of 15 items, partition 14 of 14
    gate-level bench     within the sign-off runs (gatesim)          22 of 22 at each level, synthesized and final
                                                                     netlists, BIST clean and with a faulty memory
-   coverage             within the sign-off runs                    partition 99.7% of lines, 98.0% of branches
-   mutants              within the sign-off runs                    partition 96.7% and 90.0% caught
-   flat timing          scripts/flat_timing.tcl                     setup -14.1 ps at SS, hold -14.6 ps at FF, top
-                                                                    before its ECO (signoff_05 and signoff_06)
+   coverage             within the sign-off runs                    partition 99.7% of lines, 98.0% of branches;
+                                                                    top 99.6% and 98.4%
+   mutants              within the sign-off runs                    96.7% and 90.0% caught at each level
+   flat timing          scripts/flat_timing.tcl                     func setup +7.2 ps at SS, func hold +2.6 ps and
+                                                                    shift hold +2.3 ps at FF (run clean_06)
    scan flush           tb/scan on the final netlists               6 partition chains of 1,269 to 1,270 flops, 4 top
                                                                     chains of 599 to 600 and the 24 partition chains
                                                                     through the top pass; fails on a crossed stitch
    four-state reset     checks/xprop.py                             no control output unknown after reset, 2,021
                                                                     cycles; fails with one reset removed
-   utilization          checks/utilization.tcl                      53.3% over the L on the final partition (part_eco_05)
-   SLVT share           checks/slvt.py                              partition 9.1%, top 4.4% of the final cells
+   utilization          checks/utilization.tcl                      53.2% over the L on the final partition
+                                                                    (run clean_06)
+   SLVT share           checks/slvt.py                              partition 9.1%, top 5.0% of the final cells
    exchange latency     checks/exchange_latency.py                  4 to 5 cycles each way in the final netlists
-   IR-drop sum          checks/ir_sum.py                            1.70% at 1.25 times peak power, limit 3%
+   IR-drop sum          checks/ir_sum.py                            1.88% at 1.25 times peak power, limit 3%
    floorplan            scripts/check_floorplan.tcl                 pass on the placed partition and top
    scan isolation       tb/scan/scan_isolation.py                   6 of 6 partition and 28 of 28 top scan inputs
                                                                     reach only SI pins and partition scan inputs,
                                                                     and every scan output comes from a scan flop
-                                                                    or a partition's scan output (final partition
-                                                                    of run part_eco_05, routed top of run
-                                                                    top_route_05); fails on a scan input into a
+                                                                    or a partition's scan output (final netlists
+                                                                    of run clean_06); fails on a scan input into a
                                                                     gate, an inverted SE or a gate ahead of a scan
                                                                     output
+   view rewrite         scripts/view_min_arcs.py (view-arcs-fault)  lowers a fixture's clock-to-output tables by its
+                                                                    spreads; stops on a missing or extra spread, a
+                                                                    missing edge, a negative or unread spread, a
+                                                                    view not in ps and a split table
    top placement        scripts/check_top_placement.tcl             legal with the partitions as cover cells, no cell
                                                                     in any L; fails with a hub cell moved into an L
    ===================  ==========================================  ==================================================

@@ -80,3 +80,7 @@ part-eco-09,part,eco,12,53576,7761,151.20,,12.1,0.0,5.8,,0,clean_05
 top-route-11,top,routing,12,,,312.12,,-3.8,-7.5,-2.2,0,0,clean_05
 top-eco-12,top,eco,12,14901,,312.12,,8.5,0.0,4.3,,0,clean_05
 top-eco-13,top,eco,12,,,312.12,,7.5,0.0,9.8,,0,eco_patch_02
+part-route-10,part,routing,12,,,151.20,,12.1,0.0,-1.6,0,0,clean_06
+part-eco-10,part,eco,12,53576,7761,151.20,,12.1,0.0,5.8,,0,clean_06
+top-route-12,top,routing,12,,,312.12,,-2.2,-3.8,-7.0,0,0,clean_06
+top-eco-14,top,eco,12,15061,,312.12,,7.2,0.0,9.3,,0,clean_06

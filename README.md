@@ -10,23 +10,25 @@ memories. The design is in ASAP7 with 36 SRAMs. doc/specification.rst describes 
 doc/interface.rst gives every port and register, and doc/design_review.rst keeps the
 review findings with the tests that cover them.
 
-![Routed top (run clean_03) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
+![Routed top (run clean_06) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
 
-The picture shows the whole routed top of run clean_03, with that run's partition drawn
+The picture shows the whole routed top of run clean_06, with that run's partition drawn
 into each copy.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit whose message names it. It hands the block over from run
-clean_03, one `make -j 2 signoff` from a fresh clone with an empty build folder (flow of
-commit 896883d; the top's final stage of commit 267116b, see runs/clean_03.rst). The
-partition is signed off (SIGNOFF PASS). The top's verdict is SIGNOFF OPEN with only its
-three 'tool:' groups open, so the design as a whole is not signed off. In that run the
-checks after the two sign-off runs ran the partition's sign-off a second time through a
-faulty make dependency, and were stopped; with the dependency mended (commit 183656f)
-they and `make handoff` ran by make in the same build folder (see Status).
+Release 1.2 is the commit whose message names it. It hands the block over from run
+clean_06: one `make -j 2 signoff` from a fresh clone of commit 2dff43f with an empty
+build folder, which built both levels, ran both sign-offs, flat timing and every check,
+and stopped only in its last step, `make handoff`, on a fault of the new view rewrite
+(an output edge with a shortest path only). With that mended (commit 64d79eb), `make
+handoff` in the same build folder rewrote the partition's views with the same content,
+redid no other stage, and built the hand-off (see runs/clean_06.rst). The partition is
+signed off (SIGNOFF PASS). The top's verdict is SIGNOFF OPEN with only its three
+'tool:' groups open, so the design as a whole is not signed off.
 `make handoff` builds the views for integration; doc/integration.rst describes them.
-Release 1.0 (commit 8eaf2e4) came from databases built in steps.
+Release 1.1 (commit a461723, run clean_03) and Release 1.0 (commit 8eaf2e4, databases
+built in steps) came before it.
 
 ## RTL freeze
 
@@ -46,7 +48,7 @@ hold-fixed partition (run part-cts-04, 54.1%) is the locked die-area goal:
 
 ## Targets and results
 
-The table compares the specification's targets with run clean_03 (see Release 1.1):
+The table compares the specification's targets with run clean_06 (see Release 1.2):
 the partition's sign-off, whose verdict is SIGNOFF PASS, the top's sign-off, and the
 flat timing and own checks on the same databases. runs/signoff.csv and runs/runs.csv
 hold the figures, and runs/*.rst the records. SRAM paths and power rest on
@@ -54,95 +56,89 @@ typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +12.1 ps; top +8.8 ps, output budgets +33.9 ps | clean_03 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | partition +14.8 / +14.9 / +10.0 ps; top +10.9 / +8.3 / +0.4 ps | clean_03 |
-| Flat timing | setup at SS and hold at FF across both levels | func SS setup +8.8 ps, func FF hold +0.4 ps, shift FF hold +3.8 ps, shift SS setup +4,713.7 ps | scripts/flat_timing.tcl in clean_03 |
-| Throughput | 64 cycles per 128-sample frame | 64 (latency 568 cycles) | clean_03 bench |
-| Partition cells | about 27,000, ceiling 54,000 | 49,141 synthesized, 53,581 placed after the ECO | synth_01, clean_03 |
-| Top cells | about 16,000 | 9,845 synthesized, 14,999 placed | synth_01, clean_03 |
-| Partition utilization | 54% over the L | 53.3% after the ECO (side 151.20 um) | checks/utilization.tcl in clean_03 |
-| Channels | at most 10 um | 9.72 um (die 312.12 um) | scripts/check_floorplan.tcl in clean_03 |
-| SLVT share | at most 32% of cells | partition 9.1%, top 5.2% | checks/slvt.py in clean_03 |
-| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py in clean_03 |
-| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan in clean_03 |
+| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +12.1 ps; top +7.2 ps, output budgets +29.3 ps | clean_06 |
+| Hold | 8 ps uncertainty, at SS, TT and FF | partition +14.7 / +12.5 / +5.8 ps; top +15.7 / +16.9 / +9.3 ps | clean_06 |
+| Flat timing | setup at SS and hold at FF across both levels | func SS setup +7.2 ps, func FF hold +2.6 ps, shift FF hold +2.3 ps, shift SS setup +4,742.8 ps; hold at SS and TT +6.8 ps or more | scripts/flat_timing.tcl and the hand-off reports in clean_06 |
+| Throughput | 64 cycles per 128-sample frame | 64 (latency 568 cycles) | clean_06 bench |
+| Partition cells | about 27,000, ceiling 54,000 | 49,141 synthesized, 53,576 placed after the ECO | synth_01, clean_06 |
+| Top cells | about 16,000 | 9,845 synthesized, 15,061 placed | synth_01, clean_06 |
+| Partition utilization | 54% over the L | 53.2% after the ECO (side 151.20 um) | checks/utilization.tcl in clean_06 |
+| Channels | at most 10 um | 9.72 um (die 312.12 um) | scripts/check_floorplan.tcl in clean_06 |
+| SLVT share | at most 32% of cells | partition 9.1%, top 5.0% | checks/slvt.py in clean_06 |
+| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py in clean_06 |
+| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan in clean_06 |
 | Equalization | profile of largest dispersion | -23.9 dB against an ideal compensator at 420 ps/nm | model study |
-| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | clean_03 |
-| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | clean_03, verify_02 |
-| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.983% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | clean_03; checks/ir_sum.py |
-| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 45.3 ps (profile_wdata[16]) | clean_03 |
-| Port skew | 47 ps (5% of the period) | partition 13.1 ps; top 10.7 ps (clk), 70.3 ps (axi_aclk, limit 94 ps) | clean_03 |
-| Power | (peak workload) | partition 80.1 mW; block 347.2 mW | clean_03 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, only the three 'tool:' groups open | clean_03 |
+| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | clean_06 |
+| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | clean_06, verify_02 |
+| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.983% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | clean_06; checks/ir_sum.py |
+| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 46.1 ps (profile_wdata[16]) | clean_06 |
+| Port skew | 47 ps (5% of the period) | partition 13.1 ps; top 9.0 ps (clk), 67.1 ps (axi_aclk, limit 94 ps) | clean_06 |
+| Power | (peak workload) | partition 80.1 mW; block 347.2 mW | clean_06 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, only the three 'tool:' groups open | clean_06 |
 
 ## Status
 
 The design is not signed off: the partition is, and the top has nothing open but its
-'tool:' rows. The table's figures and the closed items come from run clean_03 (flow of
-commit 896883d, the top's final stage of 267116b, the checks' make dependency of
-183656f); each open item names its own run.
+'tool:' rows. The table's figures and the closed items come from run clean_06 (flow of
+commit 2dff43f; the hand-off of commit 64d79eb, whose only flow change is in the view
+rewrite and left every view's content as it was); each open item names its own run.
 
 Closed: the specification and bit-exact model, the full RTL of both levels at width 12
 (frozen), the self-checking testbench with eleven runs that pass at both levels, SDC for
 the func and shift modes of both levels, and the flow from RTL to GDS at both levels,
-ECO stages included. One `make -j 2 signoff` from a fresh clone (run clean_03) built
-both levels and ran both sign-offs in 2 hours 26 minutes: the partition to SIGNOFF PASS
-in 1 hour 36 minutes (routing without violation, two ECO rounds), the top routed without
+ECO stages included. One `make -j 2 signoff` from a fresh clone (run clean_06) built
+both levels and ran both sign-offs in 2 hours 38 minutes: the partition to SIGNOFF PASS
+in 1 hour 44 minutes (routing without violation, two ECO rounds), the top routed without
 violation, its ECO stage ended by itself after three rounds, and its sign-off passed
 every group but the three 'tool:' ones: setup, hold and every port budget at every
 corner, clock-pin and signal slew, port skew, no short, no routing rule violation, LVS,
 the gate-level bench, and its grid within its share of the drop budget. Flat timing,
 the scan flush of all 28 chains, the scan isolation proof, every own check and every
-fault case passed on these databases, and `make handoff` built the views, the timing
-reports and the drop maps from them.
-CI runs `make -j 8 check` in about 10 minutes (8 minutes on a clean clone of commit
-aac5813).
-
-The flow at the head of main has changed since run clean_03 in the ECO stage only
-(commits 2ff94d4 and 15112ee): each hold session buffers the endpoints under a threshold
-at their own pins before repair_timing, whose own buffers put their drivers' nets on the
-placement estimate and read other paths through them as slower than they are (runs
-eco_patch_01 and eco_patch_02).
+fault case passed on these databases. The partition's TT and FF timing views, and the
+block's, now give each output's shortest clock-to-output (flow/view_arcs.tcl): the
+installed model writer keeps the longest arrival only, by which the top alone had read
+the partitions' merge outputs about 7 ps better than flat timing (run view_arcs_01).
+CI runs `make -j 8 check` in about 10 minutes (10 minutes on a clean clone of commit
+2dff43f).
 
 Open:
 
-- No single command has yet run from a fresh clone to the end of `make handoff`. Run
-  clean_05, `make -j 2 signoff` from a fresh clone of commit 2ff94d4, ran untouched for
-  2 hours 31 minutes: SIGNOFF PASS at the partition (hold +5.8 ps at FF) and SIGNOFF
-  OPEN at the top with only its 'tool:' groups (setup +8.5 ps, hold +4.3 ps at FF, was
-  +0.4 ps). Flat timing then missed hold at FF by -1.6 ps on the partitions' merge
-  outputs into u_merger, which the top alone reads 6 to 7 ps better through the
-  partition's FF view (cause not traced), so the command ended with exit status 2 and
-  built no hand-off. Commit 15112ee buffers the top's endpoints under its 10 ps margin:
-  on clean_05's top database one ECO round gave top hold +9.8 ps at FF and flat FF hold
-  +2.1 ps, with setup +8.7 ps at the top and +8.7 ps flat (run eco_patch_02, timing
-  groups only). That flow has not run from a fresh clone.
-- The top's hold at FF in the released databases is +0.4 ps in its sign-off
-  (u_config.rounded_re[0] scan input, run clean_03).
-- Runs at the same thread counts repeat in part: run clean_05 repeated clean_03's
-  partition exactly up to its routed database (same content), and the top's synthesis,
-  floorplan and placement, but the top's clock tree stage wrote a database of other
-  content with the same log, and its detailed routing parted from there. Runs clean_02
-  and clean_03 had placed the partition 0.4 um of wire length apart.
+- The one command did not run to its end unaided: `make handoff`, its last step,
+  stopped in run clean_06 on the top's scan outputs, which have a shortest path only,
+  and was run again after commit 64d79eb in the same build folder. The flow of that
+  commit has not run from a fresh clone.
+- Flat hold at FF keeps +2.6 ps (func) and +2.3 ps (shift), on the scan input path from
+  scan_in[2] into u_merger.hold_i2[4], which the top alone reads at +10.0 ps: its input
+  delay counts from the mean clock arrival of every register in the session, and flat
+  timing counts the partitions' registers in that mean. The SS view keeps the longest
+  clock-to-output, so the top alone reads hold at SS on the partitions' outputs at their
+  longest arrival; flat timing reads hold at SS at +6.9 ps (hand-off reports).
+- Runs at the same thread counts repeat in part: run clean_06 repeated clean_03's and
+  clean_05's partition exactly up to its ECO database, and the top's synthesis,
+  floorplan and placement, but in clean_05 the top's clock tree stage wrote a database of
+  other content than clean_03's with the same log, and its detailed routing parted from
+  there (clean_06's tree read other views, so it does not show whether that repeats).
 - The stepped ECO route (commit ebcb8e6) gains only where its first pass leaves fewer than
-  the router's 100 violations; in the top's first round (333 nets, 430 violations) the
-  following passes swept the die again (23 minutes at 12 threads, run clean_03).
-- The ECO's slew repair uses repair_design, which reads no extraction (EST-0027): it left
-  one driver over its limit in run clean_03, which the top's final stage now swaps to
-  SLVT without new routing; a driver that is already SLVT would stay over its limit.
+  the router's 100 violations; in the top's first round of clean_06 (399 nets, 343
+  violations after the first pass) routing took 27 minutes at 12 threads.
+- repair_timing's own last hold figure is not the extraction's, and the ECO's slew repair
+  uses repair_design, which reads no extraction (EST-0027): the top's final stage swaps
+  the drivers still over their limit to SLVT without new routing (two in run clean_06);
+  a driver that is already SLVT would stay over its limit.
 - The top's DRC deck ran on 205 of the die's 1,024 windows, the partition's on 52 of 256
   in each sign-off run and on four other draws of 52 (runs part_drc_seed1 to 4, all
   passing).
 
 Known tool limits: the sign-off's placement and macro-overlap checks take each partition's
 whole bounding box as occupied, because the kit's technology LEF has no OVERLAP layer, so
-the hub's cells in the notches read as overlaps (1,178 and 87,069 in run clean_03, 1,177
+the hub's cells in the notches read as overlaps (1,178 and 87,191 in run clean_06, 1,177
 and 86,954 in run clean_05).
 scripts/check_top_placement.tcl stands in for both. The top's DRC draws the memories
 inside the partitions as empty cells, without their LEF pins, so the partition's via pads
 on those pins read as 2,916 M4 width and 20 M4 spacing markers; scripts/check_nested_pins.py
 stands in, and shows that every marker lies on such a pin. These are the rows in
-signoff/pending that start with 'tool:', tried again under signoff 1.6d in runs clean_03
-and clean_05 with the same result. The global router closes the top routing layer over a block whose
+signoff/pending that start with 'tool:', tried again under signoff 1.6d in runs clean_03,
+clean_05 and clean_06 with the same result. The global router closes the top routing layer over a block whose
 obstructions reach the layer below it, which is why the abstract stops at M5.
 
 ## Tools
