@@ -544,5 +544,11 @@ These limits are known besides the open items:
   chip must clock its facing registers as described in Section 5.
 - The block's Liberty covers func mode only. Scan shift is timed in the hand-off
   reports, not in the model.
+- The SS model gives each output's longest clock-to-output, and the TT and FF models
+  the shortest (Section 11). A hold check at SS that reads the SS model, or a setup
+  check at TT or FF that reads those models, is optimistic by up to the output's spread
+  (cdeq_top_TT.spread.tsv and cdeq_top_FF.spread.tsv: up to 25.2 ps at TT and 19.3 ps
+  at FF in run clean_06); cdeq_top_TT.longest.lib and cdeq_top_FF.longest.lib give the
+  longest arrival for such setup checks.
 - The scan flush simulation runs without delays and with the memories as black boxes,
   so it proves the chains' order and length, not their timing.
