@@ -122,7 +122,15 @@ SIGNOFF_CHECKS := flat-timing scan-flush scan-isolation own-checks check-top-pla
 signoff: signoff-part signoff-top
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory checksums
 	@echo "SIGNOFF TARGETS DONE"
+
+# MD5 of every stage's output at both levels, for comparing runs
+.PHONY: checksums
+checksums:
+	scripts/stage_checksums.sh build > build/checksums.txt.tmp
+	mv build/checksums.txt.tmp build/checksums.txt
+	cat build/checksums.txt
 
 signoff-part: build/part/final.gds $(PART_VIEWS)
 	$(SIGNOFF) run signoff/cdeq_part.toml -j $(PART_SIGNOFF_JOBS)
@@ -170,7 +178,7 @@ handoff: build/top/final.gds build/part/final.gds $(PART_VIEWS) handoff-timing i
 	    done; \
 	    cp constraints/cdeq_$$level.*.sdc $(HANDOFF_DIR)/; \
 	done
-	cp build/part/cdeq_part_SS.lib build/part/cdeq_part_TT.lib build/part/cdeq_part_FF.lib $(HANDOFF_DIR)/
+	cp $(filter %.lib,$(PART_VIEWS)) $(foreach corner,SS TT FF,build/part/cdeq_part_$(corner).spread.tsv) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
 # The sign-off placement check takes each partition's whole box as occupied

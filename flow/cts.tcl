@@ -238,7 +238,15 @@ if {$level eq "top"} {
     set index 0
     dict for {trunk_name members} $groups {
         set trunk  [$block findNet $trunk_name]
-        set leaves [lsort -unique [lmap member $members {lindex $member 0}]]
+        # Leaves in the order of their names: sorting the database handles
+        # would order them by memory address, which gave the trunk net's pins
+        # another order in each run and parted the hold repair that follows
+        # (runs clean_05 and clean_06, same inputs, 869 and 872 endpoints).
+        set by_name [dict create]
+        foreach member $members {
+            dict set by_name [[lindex $member 0] getName] [lindex $member 0]
+        }
+        set leaves [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
         set pins   [lmap member $members {lindex $member 1}]
         # Leaves that also clock other registers stay where they are.
         set own 1

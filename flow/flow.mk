@@ -181,7 +181,7 @@ build/part/cdeq_part.lef: build/part/pdn.odb $(call src,flow/part_abstract.tcl $
 VIEW_ARCS := flow/view_arcs.tcl scripts/view_min_arcs.py
 
 # Timing views, one session a corner, from the routed partition
-build/part/cdeq_part_%.lib: build/part/final.odb $(call src,flow/part_views.tcl $(VIEW_ARCS) $(PART_SETUP)) $(PART_SETTINGS)
+build/part/cdeq_part_%_early.lib build/part/cdeq_part_%_late.lib: build/part/final.odb $(call src,flow/part_views.tcl $(VIEW_ARCS) $(PART_SETUP)) $(PART_SETTINGS)
 	LEVEL=part CORNER=$* $(OPENROAD_RUN) flow/part_views.tcl > build/part/views_$*.log 2>&1 || (tail -20 build/part/views_$*.log; exit 1)
 
 # The rewrite must lower a fixture's tables by its spreads, and stop on a
@@ -214,7 +214,7 @@ view-arcs-fault:
 	test ! -e $(VIEW_ARCS_FAULT)/bad.lib
 	@echo "view-arcs-fault: the rewrite lowered the fixture's arcs and stopped on each bad input, as it must"
 
-PART_VIEWS       := build/part/cdeq_part.lef build/part/cdeq_part_SS.lib build/part/cdeq_part_TT.lib build/part/cdeq_part_FF.lib
+PART_VIEWS       := build/part/cdeq_part.lef $(foreach corner,SS TT FF,$(foreach kind,early late,build/part/cdeq_part_$(corner)_$(kind).lib))
 part-views: $(PART_VIEWS)
 
 # The same views from the routing stage's database, before the ECO. The
@@ -223,9 +223,9 @@ part-views: $(PART_VIEWS)
 # on these while the partition's ECO runs, and its own ECO stage repairs
 # against the final views.
 ROUTE_VIEW_DIR := build/part/route_views
-ROUTE_VIEWS    := $(foreach corner,SS TT FF,$(ROUTE_VIEW_DIR)/cdeq_part_$(corner).lib)
+ROUTE_VIEWS    := $(foreach corner,SS TT FF,$(foreach kind,early late,$(ROUTE_VIEW_DIR)/cdeq_part_$(corner)_$(kind).lib))
 
-$(ROUTE_VIEW_DIR)/cdeq_part_%.lib: build/part/route.odb $(call src,flow/part_views.tcl $(VIEW_ARCS) $(PART_SETUP)) $(PART_SETTINGS)
+$(ROUTE_VIEW_DIR)/cdeq_part_%_early.lib $(ROUTE_VIEW_DIR)/cdeq_part_%_late.lib: build/part/route.odb $(call src,flow/part_views.tcl $(VIEW_ARCS) $(PART_SETUP)) $(PART_SETTINGS)
 	mkdir -p $(ROUTE_VIEW_DIR)
 	LEVEL=part CORNER=$* VIEW_SOURCE=route VIEW_DIR=$(ROUTE_VIEW_DIR) $(OPENROAD_RUN) flow/part_views.tcl \
 	    > $(ROUTE_VIEW_DIR)/views_$*.log 2>&1 || (tail -20 $(ROUTE_VIEW_DIR)/views_$*.log; exit 1)

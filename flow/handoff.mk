@@ -2,7 +2,10 @@
 # handoff.mk: hand-off timing reports of both levels and flat
 # ---------------------------------------------------------------------------
 # Each level alone and both levels flat, from the sign-off runs' netlists and
-# extractions: setup at SS, hold at SS, TT and FF, in both modes. One sta
+# extractions: setup at SS, hold at SS, TT and FF, in both modes, with the
+# paths through the partitions' outputs as a group of their own at the top
+# and flat, and the clocks' insertion delay (insertion.txt). The top alone
+# reads the partition's late view for setup and its early view for hold. One sta
 # session for each report, one corner loaded at a time, as sign-off times.
 STA                ?= sta
 HANDOFF_THREADS    ?= 4
@@ -49,6 +52,9 @@ $(HANDOFF_TIMING)/summary.txt: $(HANDOFF_REPORTS)
 	{ printf 'scope\tmode\tcorner\tcheck\tgroup\tWNS_ps\tTNS_ps\tfailing_endpoints\n'; \
 	  cat $(HANDOFF_REPORTS:.rpt=.tsv); } > $(HANDOFF_TIMING)/summary.tsv
 	column -t -s "$$(printf '\t')" $(HANDOFF_TIMING)/summary.tsv > $@
+	{ printf 'scope\tmode\tcorner\tclock\tclock_pins\tearliest_ps\tlatest_ps\n'; \
+	  cat $(HANDOFF_REPORTS:.rpt=.insertion.tsv); } > $(HANDOFF_TIMING)/insertion.tsv
+	column -t -s "$$(printf '\t')" $(HANDOFF_TIMING)/insertion.tsv > $(HANDOFF_TIMING)/insertion.txt
 
 # Fault cases: a missing netlist, a missing extraction, a constraint that
 # matches nothing and one that does not parse must each stop the session.

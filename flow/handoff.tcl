@@ -17,5 +17,5 @@ if {$::env(VIEW) eq "lef"} {
     set ::clock_tree_built 1
     read_sdc constraints/cdeq_top.func.sdc
     read_spef $build_dir/final.spef
-    write_view cdeq_top_$corner cdeq_top $handoff_dir/cdeq_top_$corner.lib $corner
+    write_view cdeq_top_$corner cdeq_top $handoff_dir
 }

@@ -23,4 +23,4 @@ if {$source in {final route}} {
     estimate_parasitics -placement
 }
 file mkdir $view_dir
-write_view cdeq_part_$corner cdeq_part $view_dir/cdeq_part_$corner.lib $corner
+write_view cdeq_part_$corner cdeq_part $view_dir

@@ -44,6 +44,14 @@ if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
 source $platform_dir/liberty_suppressions.tcl
 
 set part_views build/part
+
+# The partition's views at a corner are an early one (shortest
+# clock-to-output, for hold) and a late one (longest, for setup): see
+# flow/view_arcs.tcl. The flow reads one a corner: the late view at SS, where
+# it repairs setup, and the early one at TT and FF, where it repairs hold.
+proc part_view {dir corner} {
+    return $dir/cdeq_part_${corner}_[expr {$corner eq "SS" ? "late" : "early"}].lib
+}
 if {[info exists ::env(PART_VIEWS)] && $::env(PART_VIEWS) ne ""} {
     set part_views $::env(PART_VIEWS)
 }
@@ -57,7 +65,7 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
             read_liberty -corner $name $lib
         }
         if {$level eq "top"} {
-            read_liberty -corner $name $part_views/cdeq_part_$name.lib
+            read_liberty -corner $name [part_view $part_views $name]
         }
     }
 } else {
@@ -68,7 +76,7 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
         read_liberty $lib
     }
     if {$level eq "top"} {
-        read_liberty $part_views/cdeq_part_$corner.lib
+        read_liberty [part_view $part_views $corner]
     }
 }
 

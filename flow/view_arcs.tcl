@@ -1,17 +1,16 @@
 # ---------------------------------------------------------------------------
-# view_arcs.tcl: shortest clock-to-output arcs for the hold corners' views
+# view_arcs.tcl: early and late timing views at each corner
 # ---------------------------------------------------------------------------
 # write_timing_model, as installed, gives each clock-to-output arc one table:
 # the longest arrival at the port, without derates. A level that reads the
 # view then takes that longest arrival for hold as well. On run clean_05's
 # partition the FF view gave mrg_q[0] 230.1 ps where its shortest arrival is
 # 219.8 ps, and the top read that merge output into u_merger 7 ps better
-# than flat timing did. At the corners named in view_hold_corners, each
-# arc's tables are moved down by that port's spread (longest less shortest
-# arrival of the same edge at the same load), by scripts/view_min_arcs.py.
-# The slow corner's view keeps the longest arrival, since setup is judged
-# there.
-set view_hold_corners {TT FF}
+# than flat timing did. Each corner therefore gets two views: the late one
+# as written (longest arrival, for setup), and the early one, whose
+# clock-to-output tables are moved down by each port's spread (longest less
+# shortest arrival of the same edge at the same load, by
+# scripts/view_min_arcs.py), for hold.
 
 # One row a clocked output: port, rise spread, fall spread (ps), each the
 # longest less the shortest arrival launched by a clock, without derates. An
@@ -65,16 +64,14 @@ proc write_output_spread {file} {
           ($min_only edges with a shortest path only, spread 0)"
 }
 
-# Write the view; at a hold corner, give its clock-to-output arcs the
-# shortest arrival.
-proc write_view {lib_name cell_name file corner} {
-    global view_hold_corners
-    write_timing_model -library_name $lib_name -cell_name $cell_name $file
-    if {$corner in $view_hold_corners} {
-        set spread [file rootname $file].spread.tsv
-        write_output_spread $spread
-        file rename -force $file [file rootname $file].longest.lib
-        set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
-        puts [exec $python scripts/view_min_arcs.py [file rootname $file].longest.lib $spread $file]
-    }
+# Write NAME_late.lib, NAME.spread.tsv and NAME_early.lib in DIR, with the
+# library names NAME_late and NAME_early.
+proc write_view {name cell_name dir} {
+    set late  $dir/${name}_late.lib
+    set early $dir/${name}_early.lib
+    write_timing_model -library_name ${name}_late -cell_name $cell_name $late
+    set spread $dir/$name.spread.tsv
+    write_output_spread $spread
+    set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+    puts [exec $python scripts/view_min_arcs.py $late $spread $early ${name}_early]
 }

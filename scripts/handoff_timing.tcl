@@ -53,6 +53,7 @@ if {$scope ni {part top flat} || $mode ni {func shift} || $corner ni {SS TT FF}}
     fail "unknown scope, mode or corner '$scope $mode $corner'"
 }
 set libraries $cell_libs($corner)
+set min_libraries {}
 switch $scope {
     part {
         set design    cdeq_part
@@ -64,8 +65,10 @@ switch $scope {
         set design    cdeq_top
         set netlists  [list $top_out/layout/final.v]
         set spefs     [list {} $top_out/parasitics/$corner.spef]
+        # The partition's late view gives setup and its early view hold.
         set views     [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "build/part"}]
-        set libraries [concat $libraries [macro_views $top_macros lib] [list $views/cdeq_part_$corner.lib]]
+        set libraries [concat $libraries [macro_views $top_macros lib] [list $views/cdeq_part_${corner}_late.lib]]
+        set min_libraries [list $views/cdeq_part_${corner}_early.lib]
     }
     flat {
         set design    cdeq_top
@@ -81,7 +84,7 @@ set level [expr {$scope eq "part" ? "part" : "top"}]
 set sdc_files [list $constraints/cdeq_$level.$mode.sdc $constraints/cdeq_$level.ports.sdc]
 
 # Every input is looked for before the long reads start.
-foreach path [concat $libraries $netlists $sdc_files] {
+foreach path [concat $libraries $min_libraries $netlists $sdc_files] {
     need $path
 }
 foreach {copy path} $spefs {
@@ -94,6 +97,9 @@ file mkdir $out_dir
 # ---------------------------------------------------------------------------
 foreach library $libraries {
     read_liberty $library
+}
+foreach library $min_libraries {
+    read_liberty -min $library
 }
 
 log_begin $out_dir/$session.link.log
@@ -196,6 +202,33 @@ foreach check $checks {
                   $scope $mode $corner $check_name($check) $group $wns $tns [llength $failing]]
     }
 
+    # At the top and flat, the worst path through the partitions' outputs
+    # is given as a group of its own (part_outputs), so that the top alone,
+    # which reads them from the partition's views, compares with flat
+    # timing on the same paths.
+    if {$scope in {top flat}} {
+        set outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+        if {[llength $outputs] == 0} {
+            fail "no partition output pins"
+        }
+        set worst [find_timing_paths -path_delay $check -through $outputs -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $worst] == 0} {
+            fail "no $check_name($check) path through the partition outputs"
+        }
+        set wns [expr {[[lindex $worst 0] slack] * 1e12}]
+        set failing [find_timing_paths -path_delay $check -through $outputs \
+                         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach path_end $failing {
+            set tns [expr {$tns + [$path_end slack] * 1e12}]
+        }
+        lappend summary [list part_outputs $wns $tns [llength $failing]]
+        puts $table [join [list $scope $mode $corner $check_name($check) part_outputs \
+                               [format %.1f $wns] [format %.1f $tns] [llength $failing]] \t]
+        puts [format "handoff_timing: %s %s %s %s %-14s WNS %8.1f ps  TNS %10.1f ps  %d failing endpoints" \
+                  $scope $mode $corner $check_name($check) part_outputs $wns $tns [llength $failing]]
+    }
+
     set channel [open $report a]
     puts $channel "\n[string repeat = 78]\n$check_name($check) ($check), $mode, $corner\n[string repeat = 78]"
     puts $channel [format "%-16s %10s %12s %10s" group "WNS" "TNS" "failing"]
@@ -214,6 +247,49 @@ foreach check $checks {
     sta::redirect_file_end
 }
 close $table
+
+# ---------------------------------------------------------------------------
+# Insertion delay
+# ---------------------------------------------------------------------------
+# Earliest and latest clock arrival of each clock over every register clock
+# pin and every memory clock pin that it reaches (the partitions' own
+# registers and memories only in the part and flat scopes).
+set memory_pins {}
+foreach cell [get_cells -hierarchical *] {
+    if {[string match fake* [get_property $cell ref_name]]} {
+        foreach name {clk rclk wclk} {
+            set pin [get_pins -quiet [get_full_name $cell]/$name]
+            if {[llength $pin] > 0} {
+                lappend memory_pins $pin
+            }
+        }
+    }
+}
+set insertion [open $out_dir/$session.insertion.tsv w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [concat [all_registers -clock $clock -clock_pins] $memory_pins]
+    set early 1e9
+    set late -1e9
+    set count 0
+    foreach pin $pins {
+        set clocks [get_property $pin clocks]
+        if {[lsearch -exact [lmap c $clocks {get_name $c}] $name] < 0} {
+            continue
+        }
+        set early [expr {min($early, [get_property $pin arrival_min_rise])}]
+        set late  [expr {max($late,  [get_property $pin arrival_max_rise])}]
+        incr count
+    }
+    if {$count == 0} {
+        continue
+    }
+    # The properties are in the constraints' unit, ps.
+    puts $insertion [join [list $scope $mode $corner $name $count [format %.1f $early] [format %.1f $late]] \t]
+    puts [format "handoff_timing: %s %s %s insertion of %s over %d clock pins: %.1f to %.1f ps" \
+              $scope $mode $corner $name $count $early $late]
+}
+close $insertion
 
 # ---------------------------------------------------------------------------
 # Clock arrival and parasitic annotation

@@ -3,17 +3,19 @@
 # view_min_arcs.py: give a timing view's clock-to-output arcs the shortest
 # arrival
 # ---------------------------------------------------------------------------
-# Usage: view_min_arcs.py LONGEST.lib SPREAD.tsv OUT.lib
+# Usage: view_min_arcs.py LATE.lib SPREAD.tsv EARLY.lib [LIBRARY]
 #
-# LONGEST.lib is a view from write_timing_model, whose clock-to-output arcs
-# (timing_type rising_edge) carry the longest arrival at each port.
+# LATE.lib is a view from write_timing_model, whose clock-to-output arcs
+# (timing_type rising_edge) carry the longest arrival at each port. EARLY.lib
+# is written with the shortest, and named LIBRARY where that is given.
 # SPREAD.tsv, from flow/view_arcs.tcl, gives each clocked output's rise and
 # fall spread: the longest less the shortest arrival, in ps. Every value of
 # an arc's cell_rise table is lowered by the rise spread, and of cell_fall by
 # the fall spread; transition tables and every other arc are copied as they
 # are. The run stops, and writes nothing, on a view not in ps, a clocked
 # output without a spread, a spread for a port without such an arc, a
-# negative spread or value, or a table that is not on one line.
+# negative spread or value, a table that is not on one line, or a LIBRARY
+# for a view without one library line.
 import re
 import sys
 
@@ -21,6 +23,7 @@ PIN = re.compile(r'^\s*pin\(\s*"?([^")]+?)"?\s*\)\s*\{')
 TIMING = re.compile(r"^\s*timing\(\s*\)\s*\{")
 TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
 TABLE = re.compile(r"^\s*(cell_rise|cell_fall)\s*\(")
+LIBRARY = re.compile(r'^(\s*library\s*\(\s*"?)([^")]+?)("?\s*\)\s*\{)')
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);\s*)$')
 
 
@@ -108,13 +111,18 @@ def rewrite(lines, spread):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: view_min_arcs.py LONGEST.lib SPREAD.tsv OUT.lib")
-    source, spread_path, target = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        fail("usage: view_min_arcs.py LATE.lib SPREAD.tsv EARLY.lib [LIBRARY]")
+    source, spread_path, target = sys.argv[1:4]
     spread = read_spread(spread_path)
     with open(source) as view:
         lines = view.readlines()
     out, edited = rewrite(lines, spread)
+    if len(sys.argv) == 5:
+        named = [n for n, line in enumerate(out) if LIBRARY.match(line)]
+        if len(named) != 1:
+            fail(f"{len(named)} library lines in {source}, expected one")
+        out[named[0]] = LIBRARY.sub(lambda m: m.group(1) + sys.argv[4] + m.group(3), out[named[0]])
     note = ('  comment                        : "clock-to-output arcs at the shortest '
             'arrival, by scripts/view_min_arcs.py";\n')
     out = [note if re.match(r'^\s*comment\s*:', line) else line for line in out]

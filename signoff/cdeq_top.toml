@@ -56,4 +56,4 @@ to_ns    = "workload_to_ns"
 name = "cdeq_part"
 lef  = "build/part/cdeq_part.lef"
 gds  = "build/part/final.gds"
-lib  = { slow = "build/part/cdeq_part_SS.lib", typical = "build/part/cdeq_part_TT.lib", fast = "build/part/cdeq_part_FF.lib" }
+lib  = { slow = "build/part/cdeq_part_SS_late.lib", typical = "build/part/cdeq_part_TT_early.lib", fast = "build/part/cdeq_part_FF_early.lib" }
