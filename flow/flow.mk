@@ -134,8 +134,9 @@ build/part/floorplan.odb: build/part/synth.v $(call src,flow/part_floorplan.tcl 
 build/part/pdn.odb: build/part/floorplan.odb $(call src,flow/part_pdn.tcl $(PART_SETUP)) $(PART_SETTINGS)
 	LEVEL=part $(OPENROAD_RUN) flow/part_pdn.tcl > build/part/pdn.log 2>&1 || (tail -20 build/part/pdn.log; exit 1)
 
-build/part/place.odb: build/part/pdn.odb $(call src,flow/place.tcl flow/scan.tcl flow/reports.tcl $(PART_SETUP)) $(PART_SETTINGS)
+build/part/place.odb: build/part/pdn.odb $(call src,flow/place.tcl flow/place_finish.tcl flow/scan.tcl flow/reports.tcl $(PART_SETUP)) $(PART_SETTINGS)
 	LEVEL=part $(OPENROAD_RUN) flow/place.tcl > build/part/place.log 2>&1 || (tail -20 build/part/place.log; exit 1)
+	LEVEL=part $(call openroad_threads,1) flow/place_finish.tcl > build/part/place_finish.log 2>&1 || (tail -20 build/part/place_finish.log; exit 1)
 
 build/part/cts.odb: build/part/place.odb $(call src,flow/cts.tcl flow/reports.tcl $(PART_SETUP)) $(PART_SETTINGS)
 	LEVEL=part CORNERS="SS FF" $(OPENROAD_RUN) flow/cts.tcl > build/part/cts.log 2>&1 || (tail -20 build/part/cts.log; exit 1)
@@ -245,8 +246,9 @@ build/top/floorplan.odb: build/top/synth.v $(call src,build/part/cdeq_part.lef f
 build/top/pdn.odb: build/top/floorplan.odb $(call src,flow/top_pdn.tcl flow/bumps.csv $(TOP_SETUP))
 	LEVEL=top $(TOP_VIEWS) $(OPENROAD_RUN) flow/top_pdn.tcl > build/top/pdn.log 2>&1 || (tail -20 build/top/pdn.log; exit 1)
 
-build/top/place.odb: build/top/pdn.odb $(call src,flow/place.tcl flow/scan.tcl flow/reports.tcl $(TOP_SETUP))
+build/top/place.odb: build/top/pdn.odb $(call src,flow/place.tcl flow/place_finish.tcl flow/scan.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top $(TOP_VIEWS) $(OPENROAD_RUN) flow/place.tcl > build/top/place.log 2>&1 || (tail -20 build/top/place.log; exit 1)
+	LEVEL=top $(TOP_VIEWS) $(call openroad_threads,1) flow/place_finish.tcl > build/top/place_finish.log 2>&1 || (tail -20 build/top/place_finish.log; exit 1)
 
 build/top/cts.odb: build/top/place.odb $(call src,flow/cts.tcl flow/clock_leaves.tcl flow/reports.tcl $(TOP_SETUP))
 	LEVEL=top $(TOP_VIEWS) CORNERS="SS FF" $(OPENROAD_RUN) flow/cts.tcl > build/top/cts.log 2>&1 || (tail -20 build/top/cts.log; exit 1)

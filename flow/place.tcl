@@ -201,30 +201,4 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200
 
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Back as blocks, the partitions' bounding boxes overlap the hub's cells in
-# their notches: the count goes to the report, since sign-off's placement
-# check reads the layout the same way.
-if {$level eq "top"} {
-    [[ord::get_db] findMaster cdeq_part] setType BLOCK
-    if {[catch {check_placement} message]} {
-        puts "place: partitions read as full boxes overlap the hub: $message"
-    }
-}
-
-# ---------------------------------------------------------------------------
-# Reports
-# ---------------------------------------------------------------------------
-estimate_parasitics -placement
-set report_dir $build_dir/reports
-report_stage place $report_dir
-
-# Congestion from a quick global route, without repair. The router writes
-# no report when nothing overflows.
-file delete $report_dir/place_congestion.rpt
-global_route -allow_congestion -congestion_iterations 20 -verbose \
-    -congestion_report_file $report_dir/place_congestion.rpt
-
-write_db $build_dir/place.odb
+write_db $build_dir/place_legal.odb
