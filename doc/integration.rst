@@ -26,12 +26,17 @@ reports of Section 11 come from the sign-off runs of the same databases.
    ==============================  ==================================================
    cdeq_top.gds                    layout of the block with the partition merged in
    cdeq_top.lef                    abstract of the block (Section 10)
-   cdeq_top_SS.lib, _TT.lib,       timing model of the block at each corner, func
-   _FF.lib                         mode, one corner written in each session; the
-                                   clock-to-output arcs give the longest arrival
-                                   at SS and the shortest at TT and FF
-   cdeq_top_TT.longest.lib,        the TT and FF models with the longest
-   _FF.longest.lib                 clock-to-output arrival, as written
+   cdeq_top_SS_late.lib,           late timing model of the block at each corner,
+   _TT_late.lib, _FF_late.lib      func mode, one corner written in each session:
+                                   each clock-to-output arc at its longest arrival,
+                                   for setup
+   cdeq_top_SS_early.lib,          early timing model at each corner: the same
+   _TT_early.lib, _FF_early.lib    model with each clock-to-output arc at its
+                                   shortest arrival, for hold
+   cdeq_top_SS.spread.tsv,         each output's spread between its longest and
+   _TT.spread.tsv, _FF.spread.tsv  shortest clock-to-output arrival
+   cdeq_part_*_early.lib,          the partition's early and late models, by which
+   cdeq_part_*_late.lib            the top alone is timed
    cdeq_top.v, cdeq_part.v         gate-level netlists of both levels
    cdeq_top.spef, cdeq_part.spef   extracted parasitics of both levels
    cdeq_top.func.sdc,              constraints of the block in both modes, and its
@@ -455,15 +460,20 @@ Flat timing is the reference for the chip. The top alone leaves out the paths in
 the partitions, and its view of a partition's pins comes from a timing model. Note
 that the port budgets count from the mean clock arrival over every register that the
 session sees, so in flat timing the partitions' registers take part in that mean, and
-the port paths do not read exactly as in the top alone. The
-block's own Liberty (cdeq_top_*.lib) is written in func mode only, from the clock
-constraints without the ports' driving cells, because the model would otherwise count
-the driving cell of the clock port into every arc. It has no shift-mode arcs. The model writer gives each clock-to-output arc one
-table, at the longest arrival at the port; the TT and FF models, which hold analyses
-read, have those tables lowered by each output's spread between its longest and its
-shortest arrival (cdeq_top_*.spread.tsv), so that they give the shortest arrival. The
-partition's views, by which the top alone is timed, are written the same way
-(Colac-CDEQ Specification, Section 11.3).
+the port paths do not read exactly as in the top alone. The block's own Liberty is
+written in func mode only, from the clock constraints without the ports' driving
+cells, because the model would otherwise count the driving cell of the clock port into
+every arc. It has no shift-mode arcs. The model writer gives each clock-to-output arc
+one table, at the longest arrival at the port. The late model at each corner
+(cdeq_top_CORNER_late.lib) is that table as written, and the early model
+(cdeq_top_CORNER_early.lib) has it lowered by each output's spread between its longest
+and its shortest arrival (cdeq_top_CORNER.spread.tsv), so that it gives the shortest
+arrival. A chip analysis reads the late model for setup and the early model for hold,
+in OpenSTA with read_liberty -max and -min for the same corner. The partition's views
+are written the same way (Colac-CDEQ Specification, Section 11.3), and the top's
+reports read them so. The paths through the partitions' outputs form a group of their
+own (part_outputs) in the top's and the flat reports, so that the two read the same
+paths.
 
 12 Estimates
 ============
@@ -544,11 +554,10 @@ These limits are known besides the open items:
   chip must clock its facing registers as described in Section 5.
 - The block's Liberty covers func mode only. Scan shift is timed in the hand-off
   reports, not in the model.
-- The SS model gives each output's longest clock-to-output, and the TT and FF models
-  the shortest (Section 11). A hold check at SS that reads the SS model, or a setup
-  check at TT or FF that reads those models, is optimistic by up to the output's spread
-  (cdeq_top_TT.spread.tsv and cdeq_top_FF.spread.tsv: up to 25.2 ps at TT and 19.3 ps
-  at FF in run clean_06); cdeq_top_TT.longest.lib and cdeq_top_FF.longest.lib give the
-  longest arrival for such setup checks.
+- A hold check that reads a late model, or a setup check that reads an early model,
+  is optimistic by up to the output's spread (Section 11). The block's own sign-off
+  reads the partition's late model at SS and its early models at TT and FF, one model
+  a corner, so its hold at SS on the partitions' outputs is read at their longest
+  arrival. The hand-off reports read both.
 - The scan flush simulation runs without delays and with the memories as black boxes,
   so it proves the chains' order and length, not their timing.

@@ -803,100 +803,131 @@ or the hub's cells are kept out of the notches.
 11.3 Clock trees
 ----------------
 
-In the partition, the clock tree is built with its trunks estimated on M5, from leaf
+At both levels the clock tree is built with its trunks estimated on M5, from leaf
 clusters of at most 16 sinks within 24 um. The memories' clock pins come off the clock
 before the tree. After it, each memory gets a leaf buffer of its own beside its clock
 pin, driven from the same net as the leaf buffer of its nearest ungated flop, so that a
-memory and the registers that drive its inputs are clocked together. Hung directly on
-that flop's leaf net, a register file's two clock pins raised the net's slew to 79.4 ps
-at TT against 60 ps (run signoff_01). Every memory input needs 50 ps of hold, which hold buffers
-beside the pin edges provide. Nets that fan out along a memory's pin edge (write masks,
-BIST selects) are split at placement into groups of eight loads, each behind its own
-buffer, because slew repair would string each of them as one chain of about 30 buffers.
+memory and the registers that drive its inputs are clocked together and the memory adds
+no load to that flop's leaf net (run part_route_03). Every memory input needs 50 ps of
+hold, which hold buffers beside the pin edges provide. Nets that fan out along a
+memory's pin edge (write masks, BIST selects) are split at placement into groups of
+eight loads, each behind its own buffer, because slew repair would string each of them
+as one chain of about 30 buffers (run part_place_05). The worst clock-pin slew at TT is
+34.4 ps in the partition and 46.1 ps in the top, against 60 ps (run clean_06).
 
 In the top, the tree builder reads the partitions' insertion delay from their timing
 views and clocks their pins that much earlier than the top's registers, so that the
-partitions' registers and the top's registers are clocked together. The register tree
-therefore starts with a delay chain, and the core clock reaches the top's registers
-about 700 ps after the port at SS. The AXI clock drives only 98 sinks and gets no such
-delay from the tree builder, but it is timed together with the core clock, so the
-clock tree step adds a chain of buffers at its root for the difference of the two
-clocks' mean register arrivals (30 buffers for 517 ps, run top_cts_01).
+partitions' registers and the top's registers are clocked together. The AXI clock is
+timed together with the core clock but gets no such delay from the tree builder, so
+the clock tree step adds a chain of buffers at its root for the difference of the two
+clocks' mean register arrivals at SS, one buffer for each 17 ps (flow/cts.tcl, run
+top_cts_01).
+
+Both levels' trees start with a chain of BUFx12f_ASAP7_75t_L buffers at the root. The
+tree builder balances the latency of the branches of each clock with delay buffers
+(delaybuf_*), and it builds them from its root buffer, which flow/cts.tcl sets to
+BUFx12f_ASAP7_75t_L with -root_buf (both levels' tree logs name it). The AXI chain
+(axi_clock_delay_*) has the same cell because flow/cts.tcl names it. The chains of run
+clean_06 are listed below, with their delay at SS on the routed database and its
+extraction, without derates and with the hand-off's driving cell at the clock port, and
+with their power at the peak workload from the sign-off's power report (run clean_06
+gives the session):
+
+- The top's register tree starts with delaybuf_52_clk to delaybuf_69_clk, 18 cells,
+  316.3 ps and 0.113 mW. The chain runs from the clk pin on the south edge up the die's
+  north-south axis to the register tree's root buffer at the hub's centre. It matches
+  the partitions' own insertion delay, which the partition's SS view gives as 224.7 to
+  303.4 ps from its clock pin. The partitions' clock pins are reached at 232.7 to
+  280.2 ps, and the 1,880 registers of the top's main tree at 485.3 to 577.9 ps (mean
+  531.6 ps).
+- The AXI clock starts with the chain axi_clock_delay_*, 24 cells, 407.4 ps and
+  0.075 mW. The tree stage measured a gap of 414.2 ps between the two clocks' mean
+  register arrivals and left 1.8 ps on the placement estimate. On the routed database
+  the AXI registers arrive at a mean of 568.5 ps against 533.9 ps for the core clock.
+- The partition's main register tree (7,370 sinks) starts with delaybuf_21_clk to
+  delaybuf_25_clk, 5 cells, 90.8 ps and 0.031 mW in each copy. The partition's clock
+  also feeds three configuration clock gates and the BIST gate, whose registers are
+  clocked through the gate and a small tree of their own. The chain brings the main
+  tree's registers (mean 298.6 ps) in line with the 101 registers behind the
+  configuration gates (means of 292.9 to 305.5 ps per gate).
+
+The other delay buffers stand inside the trees, on the branches to the clock gates and,
+in the top, to the partitions' clock pins. They are 52 cells in the top (0.324 mW) and
+21 in each partition (0.103 mW). With the partition's chain counted in each of the
+four copies, the three root chains draw 0.311 mW of the block's 347.2 mW. A smaller
+buffer or a delay cell might give the same delay at less power, and the power work
+measures that.
 
 The tree builder's last branch buffers sit at the hub's centre, some 145 um from the
-port registers at the west and east channel mouths, and that trunk clocked them 43.8
-and 77.1 ps after the mean register arrival, against the port skew limit of 47 ps.
-Each of those groups of leaf buffers therefore gets a trunk buffer of its own, driven
-from the tree level that brings its registers closest to the mean (-13.4 and -20.6 ps,
-run top_route_04).
+port registers at the west and east channel mouths, and that trunk can clock them later
+than the port skew limit of 47 ps allows (run top_route_04). Each of those groups of
+leaf buffers therefore gets a trunk buffer of its own, driven from the tree level that
+brings its registers closest to the mean register arrival. The core clock's port skew
+is 9.0 ps at SS (run clean_06).
 
 The tree builder builds the top's small trees as H-trees and hangs up to 15 registers
 on each branch buffer near the hub's centre, some of them up to 115 um away, and it
 hangs the partitions' clock pins 85 to 118 um from their driver. The placement estimate
-read under 15 ps of slew on those sinks, the extracted wires 110.3 ps at TT on the AXI
-slave's registers and up to 192.5 ps on the partitions' clock pins (run signoff_08),
-whose timing views do not model the input slew. After the tree, every register or
-partition clock sink more than 35 um from its driver therefore gets a leaf buffer, one
-for each group of such sinks no wider than 30 um, at the group's centroid and driven
-from the same net (16 buffers, run top_route_07). The routed wires then gave 44.0 ps
-at the worst register clock pin and about 20 ps at the partitions' clock pins.
+reads little slew on those wires, and the extraction reads far more than 60 ps (runs
+signoff_08 and top_route_07). The partitions' timing views do not model the slew at
+their clock pins. After the tree, every register or partition clock sink more than 35 um
+from its driver therefore gets a leaf buffer (BUFx8), one for each group of such sinks
+no wider than 30 um, at the group's centroid and driven from the same net
+(flow/clock_leaves.tcl). Run clean_06 placed 16 of them.
 
 Both levels repair slew, setup and hold at SS and FF together after the tree and again
 after global routing, on the global router's own guides and before detailed routing,
 with a 12 ps hold margin there. The ECO stage then works in rounds, as the sign-off
 judges, one corner a session. Each round judges the routed database at SS, TT and FF,
 repairs slew, setup and hold at SS and hold at each other corner that misses, again one
-corner a session, and routes the changed nets again, up to three rounds. The detailed
-router routes the nets without wires in one sweep of the die that leaves every wired net
-in place, and then reworks only the windows with violations; the stock schedule swept
-the whole die three times first, which took about as long as routing the block (run
+corner a session, and routes the changed nets again, up to three rounds. A database
+passes with setup met, no slew violation and 5 ps of hold at every corner. One round is
+not always enough, because a rerouted net can lose the detour that held a path (runs
+part_eco_03 and part_eco_04). The hold margins are kept because the top's flat timing
+reads a partition's hold some 5 ps worse than the partition alone (run signoff_02).
+
+The detailed router routes the nets without wires in one sweep of the die that leaves
+every wired net in place, and then reworks only the windows with violations (run
 eco_steps_01). Each repair session of a round reads the round's extraction, made before
-any repair; a net that an earlier session of the round changed has lost its wires, and
-the extraction would still give it its old wire to pins that it no longer drives (a scan
-hop 22.7 ps short of hold once routed, run clean_01). Those nets take the placement
-estimate and every other net the extraction (flow/stale_nets.tcl, commit 9a9807e). In
-run clean_02 the top's first round then ended at +3.9 ps of hold at FF after routing,
-where run clean_01 had missed by -22.7 ps. The top's incremental global routes allow
-congestion on both of their calls, as its routing stage does for the south pins' M6 jogs
-that detailed routing resolves. Each hold session first gives every endpoint under
-its threshold on the extraction a buffer at its own pin, and only then runs the hold
-repair: a buffer that the repair adds puts its driver's net on the placement estimate,
-which loads the driver more than its routed wire, so the other paths through that driver
-read slower than they are. In run clean_03 this left the scan hop into
-u_config.rounded_re[0] at +0.4 ps at FF after a round that read it at +15.4 ps; with the
-buffers first, one round on that database gave +5.5 ps at FF (run eco_patch_01, commit
-2ff94d4). The threshold is the 5 ps limit in the partition and the 10 ps margin at the
-top: with the limit at the top, run clean_05 ended at +4.3 ps at FF alone, and flat
-timing read the partitions' merge outputs into u_merger 6 to 7 ps worse than the top
-alone (-1.6 ps). With the margin, one round on clean_05's top database gave +9.8 ps at
-FF and left setup at +7.5 ps (run eco_patch_02, commit 15112ee). That gap came from
-the partition's timing views: write_timing_model, as installed, gives each
-clock-to-output arc one table, the longest arrival at the port, and the top read that
-arrival for hold as well. On clean_05's partition the FF view gave mrg_q[0] 230.1 ps at
-its smallest load, where the shortest arrival is 219.8 ps. The TT and FF views, which
-the hold analyses read, therefore have each clocked output's clock-to-output tables
-lowered by that output's spread between its longest and shortest arrival of the same
-edge, 7.9 to 13.4 ps on clean_05's partition at FF (flow/view_arcs.tcl,
-scripts/view_min_arcs.py). With that FF view the top alone read clean_05's merge outputs
-at -2.9 ps of hold, 1.3 ps worse than flat timing (run view_arcs_01). The SS view keeps
-the longest arrival, since setup is judged there, so the top alone reads hold at SS on
-the partitions' outputs at their longest arrival, and only the flat hand-off reports
-time it. With these views the routed top of run clean_06 read -7.0 ps at FF, its ECO
-ended at +9.3 ps, and flat timing read +2.6 ps at FF, on a scan input path, with the
-merge outputs no longer among its ten worst paths (commit 2dff43f). A database
-passes with setup met, no slew violation and 5 ps of hold at every corner. With two
-corners in one session the port budgets' reference register is not the sign-off's, and
-a rerouted net can lose the detour that held a path (24 ps on a memory address, run
-part_eco_03), so one round is not always enough. The hold margins are kept because the
-top's flat timing reads a partition's hold some 5 ps worse than the partition alone.
+any repair. A net that an earlier session of the round changed has lost its wires, and
+the extraction would still give it its old wire to pins that it no longer drives, so
+such nets take the placement estimate and every other net the extraction
+(flow/stale_nets.tcl, runs clean_01 and clean_02). The top's incremental global routes
+allow congestion on both of their calls, as its routing stage does for the south pins'
+M6 jogs that detailed routing resolves (run clean_02).
+
+Each hold session first gives every endpoint under its threshold on the extraction a
+buffer at its own pin, and only then runs the hold repair. A buffer that the repair adds
+puts its driver's net on the placement estimate, which loads the driver more than its
+routed wire, so the other paths through that driver read slower than they are (run
+eco_patch_01). The threshold is the 5 ps limit in the partition and the 10 ps margin at
+the top, where flat timing had read the partitions' merge outputs 6 to 7 ps worse than
+the top alone (runs clean_05 and eco_patch_02). In run clean_06 the partition's ECO
+ended after two rounds at +14.7, +12.5 and +5.8 ps of hold at SS, TT and FF, and the
+top's after three rounds at +15.7, +16.9 and +9.3 ps, both read by the sign-off.
+
+Each level's timing view is written at SS, TT and FF as an early view
+(NAME_CORNER_early.lib, each clock-to-output arc at the shortest arrival) and a late
+view (NAME_CORNER_late.lib, at the longest), with the spread of each output in
+NAME_CORNER.spread.tsv (flow/view_arcs.tcl, scripts/view_min_arcs.py). The installed
+write_timing_model writes the longest arrival only, so the early view is the late one
+with each output's arcs lowered by its spread (run view_arcs_01). The flow reads the
+late view at SS and the early one at TT and FF. The top's sign-off reads the SS late
+view as slow, the TT early view as typical and the FF early view as fast, so its hold
+at SS on the partitions' outputs is read at the longest arrival. The hand-off's top
+reports read the late view for setup and the early view for hold (read_liberty -min).
+On run clean_06's databases, hold at SS through the partitions' outputs read +42.6 ps
+in the top alone with the early view, +59.8 ps with the late one and +46.9 ps flat, in
+a probe with the hand-off script of commit 46c388f. The next clean run's figures will
+replace these.
 
 The top's final stage changes no wire. On the extraction of the ECO's database it swaps
 to the SLVT flavour of the same footprint the cells of each output port path with less
-than 31.2 ps of setup slack alone at SS, since flat timing reads those paths about
-15.6 ps worse than the top alone (run signoff_10), and the driver of each net still over
-its slew limit: the ECO's slew repair uses repair_design, which reads no extraction
-(EST-0027), and in run clean_03 it left the buffer of scan_in[10] at 333.6 ps against
-320 ps on its wire to a partition's scan input (flow/port_paths.tcl, commit 267116b).
+than 31.2 ps of setup slack alone at SS, twice the 15.6 ps by which flat timing reads
+those paths worse than the top alone (run signoff_10). It swaps the driver of each net
+still over its slew limit in the same way, because the ECO's slew repair uses
+repair_design, which reads no extraction (EST-0027, run clean_03). In run clean_06 the
+stage swapped 79 port path cells and 2 slew drivers (flow/port_paths.tcl).
 
 12 Power grid and IR drop
 =========================
@@ -939,14 +970,16 @@ If one level comes in clearly under its share once both are measured, the split 
 moved in the locked limits with the sum held at 2.4%.
 
 Peak load is full-scale random 16QAM through the largest-dispersion profile with all
-partitions busy, with activity from the bench's workload run. The sign-off measured
-358.9 mW for the top, or 0.570 A in each rail, of which each partition takes 82.9 mW
-(0.132 A) and the hub's own cells and memories 27.4 mW. The partitions' Ls thus draw
-92% of the current. SRAM power for the analysis is 1.2 mW per 32x46, 2.0 mW per 128x64
-or 64x64 and 1.5 mW per 256x32. The sign-off adds these figures to the kit Liberty's own
-SRAM power, which is about 2.9 mW from each memory's clock pin alone, so 48.6 of the
-partition's 82.9 mW are memories. The drop at the memories is therefore pessimistic, and
-the grid meets its budget with that pessimism in.
+partitions busy, with activity from the bench's workload run. The grid is sized for the
+load of run signoff_01, 358.9 mW for the block, or 0.570 A in each rail, of which each
+partition takes 82.9 mW (0.132 A) and the hub's own cells and memories 27.4 mW. The
+partitions' Ls thus draw 92% of the current. Run clean_06 measured 347.2 mW for the
+block and 80.1 mW for each partition, under the sizing load. SRAM power for the
+analysis is 1.2 mW per 32x46, 2.0 mW per 128x64 or 64x64 and 1.5 mW per 256x32. The
+sign-off adds these figures to the kit Liberty's own SRAM power, which is about 2.9 mW
+from each memory's clock pin alone, so 48.6 of the partition's 82.9 mW are memories.
+The drop at the memories is therefore pessimistic, and the grid meets its budget with
+that pessimism in.
 
 12.2 Bumps, M9 and M8
 ---------------------
@@ -1029,59 +1062,61 @@ current the analysis would draw from a single node joined to all its pin straps,
 estimate makes the partition's M6 pin straps plain wires of the top and draws each
 partition cell's power from the nearest strap of the rail, and a memory's from the
 straps over it, in 1.28 um bins. On the partition's own grid, with the partition's pins
-as sources, the estimate gives the sign-off's figures to the 0.01 mV (2.32% and 2.22%
-on the grid of run signoff_01). The results are listed in Table 19.
+as sources, the estimate gives the sign-off's figures within 0.01 mV (run
+part_grid_02). The budget, the estimates and the sign-off's figures of run clean_06 are
+listed in Table 19.
 
-.. table:: Table 19. IR-drop budget and estimate at peak power, SS corner, 0.63 V
+.. table:: Table 19. IR-drop budget, estimate and sign-off at peak power, SS corner, 0.63 V
 
-   =========  ======================================  =======  ===========  ===========
-   Level      Part                                    Share    Derived      Estimate
-   =========  ======================================  =======  ===========  ===========
+   =========  ======================================  =======  ===========  ========  ========
+   Level      Part                                    Share    Derived      Estimate  Sign-off
+   =========  ======================================  =======  ===========  ========  ========
    top        bump to M9, M8 and M7 spreading         1.6%     0.8 to 1.0%
    top        M7 and M6 to the partitions' loads      0.3%     up to 0.15%
    top        arrays V6 to V8                         0.1%     up to 0.04%
-   top        total, worst VDD and VSS                2.0%                  1.90%
+   top        total, worst VDD and VSS                2.0%                  1.90%     1.126%
    partition  rails, stacks, M5 and arrays            0.2%     0.11%
    partition  memories' bars, M5 and arrays           0.2%     0.11%
-   partition  total, worst VDD and VSS                0.4%                  0.23%
-   =========  ======================================  =======  ===========  ===========
+   partition  total, worst VDD and VSS                0.4%                  0.23%     0.376%
+   =========  ======================================  =======  ===========  ========  ========
 
 The top's estimate in Table 19 is that of the grid of Table 18 on the cells of run
-signoff_01, with the partition's pins at 2.7 um as its grid now draws them. It gives
-11.3 mV (1.80%) on VDD and 12.0 mV (1.90%) on VSS. The worst VDD point is the M6 pin
-strap under the memory at the end of a partition's arm beside the south or north
-channel, at (161.5, 21.3 um), where the nearest VDD M7 strap stands 2.3 um inside the
-partition's edge. The worst VSS point is the memory on the west die edge at (1.2, 235.5
-um), 55 um from the nearest VSS bump. The mean over all partition loads is 4.2 mV on VDD
-and 4.5 mV on VSS, the hub's cells see up to 9.9 mV in the west and east channels at
-the die's edges, and its profile memories up to 6.9 mV. With the pins of run signoff_01 (M6
-pairs at 5.4 um) the same grid gives 2.18% and 2.19%. The drop at the channel-side
-memories follows the length of M6 beyond the last M7 strap of the rail. With the hub's
-pairs at 6.4 um the estimate gave 2.27% and 3.90%, and at 3.84 um off the die's axis
-2.60% on VDD, so the pattern is centred on the axis and both rails have a strap within
-2.3 um of each partition's channel-side edge.
+signoff_01, with the partition's pins at 2.7 um as its grid now draws them (run
+top_grid_01). It gives 11.3 mV (1.80%) on VDD and 12.0 mV (1.90%) on VSS. The worst VDD
+point is the M6 pin strap under the memory at the end of a partition's arm beside the
+south or north channel, at (161.5, 21.3 um), where the nearest VDD M7 strap stands
+2.3 um inside the partition's edge. The worst VSS point is the memory on the west die
+edge at (1.2, 235.5 um), 55 um from the nearest VSS bump. The mean over all partition
+loads is 4.2 mV on VDD and 4.5 mV on VSS, the hub's cells see up to 9.9 mV in the west
+and east channels at the die's edges, and its profile memories up to 6.9 mV. The drop
+at the channel-side memories follows the length of M6 beyond the last M7 strap of the
+rail, so the M7 pattern is centred on the die's axis and both rails have a strap within
+2.3 um of each partition's channel-side edge (run top_grid_01 gives the other patterns).
 
-With M5 pairs at 5.4 um, the estimate gave 3.6 mV (0.57%) on VDD and 2.6 mV (0.42%)
-on VSS, over the 0.4% share, at a group of hold buffers beside the reorder memory on the
-west edge (9.7, 129.3 um), where the memory's halo cuts the core straps. With the pairs
-at 2.7 um, as flow/part_pdn.tcl now draws them, it gives 1.43 mV (0.23%) on VDD at the
-reorder memory u_reorder_a and 1.20 mV (0.19%) on VSS at a leaf clock buffer (run
-part_grid_02, on the placed cells of run part_cts_05).
+The partition's estimate, with its M5 and M6 pairs at 2.7 um as flow/part_pdn.tcl draws
+them, gives 1.43 mV (0.23%) on VDD at the reorder memory u_reorder_a and 1.20 mV
+(0.19%) on VSS at a leaf clock buffer (run part_grid_02, on the placed cells of run
+part_cts_05). A memory's halo cuts the core straps, so the rails beside it carry the
+current further, and their drop grows with the square of the M5 pitch. The pitch of
+2.7 um holds those rails within the share (run part_grid_02 gives the figures at
+5.4 um).
 
 12.6 Sign-off's drop of the first full pass
 -------------------------------------------
 
 Sign-off feeds a net over its block pins on their highest layer unless sources are
-given. In the first full pass those pins were the stubs that the grid generator leaves
-where the M9 straps meet the die's north and south edges, so the top was fed from two
-edges 312 um apart, and measured 15.9% on VDD and 16.3% on VSS at the partitions (run
-signoff_01). The bumps' footprints are now the top's pins. The sign-off's analysis also
-joins each partition's pin straps in one node, as described in Section 12.5, so its
-figure at a partition is an average over the partition's pins, and the estimate's
-worst point, at the memories beside the north and south channels, is the stricter one.
-The partition measured 2.32% on VDD and 2.22% on VSS at the tap memory u_tap_a on the
-west edge, because one core M5 strap crossed each memory. The memories now have M5
-straps of their own.
+given. The top's supply pins are therefore the bumps' footprints on M9, and the grid
+step removes the stubs that the grid generator leaves where the M9 straps meet the
+die's north and south edges, because those stubs alone would feed the top from two
+edges 312 um apart (runs signoff_01 and top_grid_01). The sign-off's analysis also joins
+each partition's pin straps in one node, as described in Section 12.5, so its figure at
+a partition is an average over the partition's pins, and the estimate's worst point, at
+the memories beside the north and south channels, is the stricter one.
+
+In run clean_06 the sign-off measured 0.329% (2.07 mV) on VDD and 0.376% (2.37 mV) on
+VSS in the partition, against its 0.4% share, and 0.983% (6.19 mV) on VDD and 1.126%
+(7.09 mV) on VSS in the top, against 2.0%. Both levels together give 1.88% per rail at
+1.25 times peak power, against the limit of 3% (checks/ir_sum.py).
 
 13 Verification status
 ======================

@@ -153,3 +153,56 @@ Worst slack of the hand-off reports (build/handoff/timing/summary.txt)::
     flat  shift  setup SS  +4742.8 hold SS +7.1    TT +7.0    FF +2.3
 
 Every scope, mode and corner is met.
+
+5 Root delay chains
+===================
+
+Both levels' clock tree logs name the root buffer that flow/cts.tcl gives
+the tree builder, which also builds its latency-balancing delay buffers
+(delaybuf_*) from it, and count those buffers::
+
+    [INFO CTS-0050] Root buffer is BUFx12f_ASAP7_75t_L.        (both levels)
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 26 delay buffers                 (partition)
+    [INFO CTS-0033] Balancing latency for clock axi_aclk
+    [INFO CTS-0036]  inserted 0 delay buffers                  (top)
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 70 delay buffers                 (top)
+    clock_leaves: 16 buffers for far clock sinks
+    cts: 24 buffers on the AXI clock's root for a gap of 414.2 ps, now 1.8 ps
+
+The chains at the clock roots were read from the final databases
+(final.odb and final.spef of each level) in an OpenROAD session at SS, two
+threads, with the kit's SS views, the partition's SS view at the top, the
+hand-off's func constraints, propagated clocks, the hand-off's driving cell
+(BUFx4_ASAP7_75t_R) at every input and no derates. Every delay buffer of
+both levels is a BUFx12f_ASAP7_75t_L. The AXI chain's cells carry a number
+after their link index (axi_clock_delay_01482 to axi_clock_delay_231505),
+which insert_buffer adds. Power is the sum of each chain's instances in the
+sign-off's power report at the peak workload (power/instances.tsv). The
+chains are listed in Table 3.
+
+.. table:: Table 3. Root delay chains of run clean_06, SS
+
+   ==========  ====================================  =====  ========  ========
+   Level       Chain, from the clock pin             Cells  Delay     Power
+   ==========  ====================================  =====  ========  ========
+   top         delaybuf_52_clk to delaybuf_69_clk,   18     316.3 ps  112.9 uW
+               to the register tree's root buffer
+   top         axi_clock_delay_*, to the AXI         24     407.4 ps  75.2 uW
+               clock's tree
+   partition   delaybuf_21_clk to delaybuf_25_clk,   5      90.8 ps   30.8 uW
+               to the register tree's root buffer
+   ==========  ====================================  =====  ========  ========
+
+The same session read the clock arrivals at SS that the chains balance.
+In the top, the 1,880 registers of the main tree arrive at 485.3 to
+577.9 ps (mean 531.6 ps), the partitions' clock pins at 232.7 to 280.2 ps,
+and the partition's SS view gives 224.7 to 303.4 ps from its clock pin to
+its registers. The AXI clock's registers arrive at a mean of 568.5 ps, the
+core clock's at 533.9 ps. In the partition, the 7,370 registers of the main
+tree arrive at a mean of 298.6 ps, and the registers behind the three
+configuration clock gates at means of 292.9, 301.8 and 305.5 ps. The other
+delay buffers stand inside the trees, 52 in the top (323.7 uW) and 21 in
+the partition (102.8 uW). The hand-off's SS reports, with their derates,
+read the three chains at 332.1, 427.8 and 95.4 ps.

@@ -33,13 +33,15 @@ resistances.
    ==================  =============================  ===========  ===========  ========================
 
 The first row reproduces the sign-off's figures of run signoff_01 on its own
-grid. With the memory straps alone the worst point moved to a group of cells
-beside the reorder memory, where the memory's halo cuts the core's M5 straps
-and the rails carry the current further. Halving the M5 pitch cut the rails'
-share by four. The estimate of run part_grid_02 ran on the placed cells of
-run part_cts_05 (55,196 instances, 79.19 mW): 3.70 mW of the power file
-belongs to repair buffers of run signoff_01 that the newer placement does not
-have. The routed partition's sign-off drop is the judge::
+grid, within 0.01 mV. With the memory straps alone the worst point moved to
+a group of hold buffers beside the reorder memory on the west edge (9.7,
+129.3 um), 3.6 mV on VDD and 2.6 mV on VSS, over the 0.4% share. There the
+memory's halo cuts the core's M5 straps and the rails carry the current
+further. Halving the M5 pitch cut the rails' share by four. The estimate of
+run part_grid_02 ran on the placed cells of run part_cts_05 (55,196
+instances, 79.19 mW): 3.70 mW of the power file belongs to repair buffers of
+run signoff_01 that the newer placement does not have. The routed
+partition's sign-off drop is the judge::
 
     estimate: VDD worst drop 1.43 mV (0.227% of 0.63 V) at u_reorder_a.u_macro (4.18, 137.04), part cell
     estimate: VSS worst drop 1.20 mV (0.191% of 0.63 V) at clkbuf_leaf_260_clk_regs (120.37, 73.44), part cell

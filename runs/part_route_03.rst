@@ -17,8 +17,17 @@ before detailed routing, and its detailed routing runs to convergence.
 This run was made on the netlist of run synth_01 with the grid and clock tree
 of this change (run part_cts_05: setup -4.2 ps, hold +6.9 ps after 1,794
 hold buffers), eight threads, with other runs sharing the machine. The same
-stages then ran again on the renamed netlist as run part_route_04. The
-repair on the guides::
+stages then ran again on the renamed netlist as run part_route_04.
+
+The clock tree of this change gives each memory a leaf buffer of its own
+beside its clock pin, driven from the same net as the leaf buffer of its
+nearest ungated flop, and builds smaller leaf clusters (commit 604c332). In
+run signoff_01 a register file's two clock pins, hung directly on that
+flop's leaf net, had raised the net's slew to 79.4 ps at TT against 60 ps.
+The partition's sign-off read 34.4 ps of clock-pin slew from run signoff_02
+on.
+
+The repair on the guides::
 
     [INFO RSZ-0034] Found 21 slew violations.
     [INFO RSZ-0038] Inserted 31 buffers in 21 nets.
