@@ -258,11 +258,13 @@ build/top/route.odb: build/top/cts.odb $(call src,flow/route.tcl flow/reports.tc
 
 # The top's ECO repairs against the routed partition's views. It follows
 # their content, through stamps, so that views written again the same redo
-# nothing.
-build/top/eco.odb: build/top/route.odb $(call src,$(PART_VIEWS) flow/eco.tcl flow/stale_nets.tcl flow/reports.tcl $(TOP_SETUP))
+# nothing. The views are also order-only prerequisites, because make does
+# not chain a stamp's rule into the views' pattern rule, and make top-gds
+# alone stopped with no rule for them.
+build/top/eco.odb: build/top/route.odb $(call src,$(PART_VIEWS) flow/eco.tcl flow/stale_nets.tcl flow/reports.tcl $(TOP_SETUP)) | $(PART_VIEWS)
 	LEVEL=top CORNERS="SS FF" $(call openroad_threads,$(TOP_ECO_THREADS)) flow/eco.tcl > build/top/eco.log 2>&1 || (tail -20 build/top/eco.log; exit 1)
 
-build/top/final.odb: build/top/$(TOP_FINAL_SOURCE).odb $(call src,$(PART_VIEWS) flow/finish.tcl flow/port_paths.tcl flow/reports.tcl $(TOP_SETUP))
+build/top/final.odb: build/top/$(TOP_FINAL_SOURCE).odb $(call src,$(PART_VIEWS) flow/finish.tcl flow/port_paths.tcl flow/reports.tcl $(TOP_SETUP)) | $(PART_VIEWS)
 	LEVEL=top CORNERS="SS FF" FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(OPENROAD_RUN) flow/finish.tcl > build/top/finish.log 2>&1 || (tail -20 build/top/finish.log; exit 1)
 
 build/top/final.gds: build/top/final.odb build/part/final.gds $(call src,flow/gds.py)
@@ -295,7 +297,7 @@ runs/%_final.png: build/%/final.odb $(call src,flow/picture.tcl flow/picture.py)
 
 # The top's picture draws the routed partition into each of its four copies.
 runs/top_final.png: runs/part_final.png
-runs/top_final.png: PICTURE_ARGS = --partition build/part/final_boxes.txt
+runs/top_final.png: private PICTURE_ARGS = --partition build/part/final_boxes.txt
 
 part-picture: runs/part_place.png
 top-picture: runs/top_place.png

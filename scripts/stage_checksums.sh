@@ -5,7 +5,9 @@
 # Usage: scripts/stage_checksums.sh [BUILD] > FILE
 # One line a file, in stage order: synthesis netlist, the databases of each
 # stage, the timing views, extraction, netlist and GDS. Two runs with equal
-# inputs that repeat give equal lines. A missing file stops the script
+# inputs that repeat give equal lines. The writers stamp each GDS file and
+# extraction with the time they ran, so a GDS is summed without its time
+# stamps (scripts/gds_digest.py) and an extraction without its *DATE line. A missing file stops the script
 # (exit 1), since a list with a gap would compare as a shorter match.
 build=${1:-build}
 status=0
@@ -34,7 +36,11 @@ for level in part top; do
             status=1
             continue
         fi
-        sum=$(md5sum "$path" | cut -d' ' -f1)
+        case $file in
+            *.gds)  sum=$(python3 scripts/gds_digest.py "$path") || { status=1; continue; } ;;
+            *.spef) sum=$(grep -v '^\*DATE ' "$path" | md5sum | cut -d' ' -f1) ;;
+            *)      sum=$(md5sum "$path" | cut -d' ' -f1) ;;
+        esac
         echo "$sum  $level/$file"
     done
 done
