@@ -323,3 +323,115 @@ scratch placements of that run, and its cases are listed in Table 5.
    |      |          |                                     | leave an older report; their logs   |                              |
    |      |          |                                     | give the count.                     |                              |
    +------+----------+-------------------------------------+-------------------------------------+------------------------------+
+
+5 Review of the power plan
+==========================
+
+The plan of the specification's Section 12.7, to gate each memory clock by its own
+access, was reviewed against the requirements, Sections 5 to 10 of the specification,
+the RTL, the bench's memory models, the clock tree stage, the constraints and the
+sign-off's checks, before any change to the design. The review read files and the kit's
+timing views and ran nothing. The findings are listed in Table 5 with their outcome.
+None has a covering run yet, because no gate has been built, so the last column gives
+the test or run that is to cover each.
+
+.. list-table:: Table 5. Findings on the power plan
+   :header-rows: 1
+   :widths: 6 10 42 42 30
+
+   * - No.
+     - Severity
+     - Finding
+     - Outcome
+     - Covering test or run
+   * - E1
+     - fault
+     - ICGx1_ASAP7_75t_R cannot drive a memory clock pin (0.025 pF): about 203 ps of
+       slew at TT and 329 ps at SS, against the 60 ps clock-pin limit.
+     - Plan changed: the gate stands ahead of the memory's own leaf buffer, which then
+       drives the pin.
+     - clock tree stage with the gates, clock-pin slew at TT, early sign-off
+   * - E2
+     - fault
+     - The gate's delay clocks the memory later than its flops, which costs hold on
+       every memory input (partition FF hold +5.8 ps, flat +2.6 ps in run clean_06).
+     - Open: the gate and its leaf buffer are to be fed from a tree level that brings
+       the memory back to its flops' arrival.
+     - hold at FF in both modes on the clock tree database, hold buffer count,
+       utilization check
+   * - E3
+     - risk
+     - Read paths that use memory data before a register (BIST compare, parity, the
+       configuration read-modify-write, the profile read multiplexer) lose setup by the
+       same delay.
+     - Open, judged with E2.
+     - setup from every memory clock pin at SS on the clock tree database
+   * - E4
+     - fault
+     - Nine of the twelve pins of a partition would save nothing and bear the cost of
+       E1 to E3.
+     - Plan changed: only both tap banks, the history's write clock and the four
+       profile memories are gated.
+     - the power run after the change
+   * - E5
+     - risk
+     - The clock tree stage re-hangs every memory clock pin on an ungated leaf buffer,
+       the gate's output included, and gives a register file's two pins one buffer.
+     - Open: the stage is to leave a pin behind a gate and hang the gate instead.
+     - per-pin arrival report and the equivalence check after the tree
+   * - E6
+     - risk
+     - With separate read and write gates, the register file's promise that a read in
+       the cycle of a write returns the old data rests on the skew between rclk and
+       wclk, which no timing arc checks.
+     - Open: the skew between the history's two clock pins is to be reported and
+       bounded.
+     - rclk-to-wclk skew report, BIST on the final netlist
+   * - E7
+     - fault
+     - Section 8 gave a profile copy as 696 cycles. One tap index is issued every 12
+       cycles, which gives about 776, as the bench's switch run measured.
+     - Fixed in Section 8 (776 cycles, run power_01).
+     - switch run (run power_01)
+   * - E8
+     - fault
+     - The copy case was judged from enable duties. With the edge after each access kept,
+       the standby bank's clock runs 0.33 of the cycles and the profile memory's 0.67,
+       about 5.7 mW over the gated workload.
+     - Section 12.7 corrected.
+     - a power run on a window of the switch run
+   * - E9
+     - risk
+     - The sign-off judges power and drop on one workload, and the switch run gives no
+       window, so the grid can not yet be judged at the higher of the two cases.
+     - Open: an own power run with a fixed window on the switch run is to stand in.
+     - own power and drop run on the switch window
+   * - E10
+     - fault
+     - The power target had no place in the specification.
+     - Fixed: Section 12.7 gives 295 mW at the peak workload as the block's target.
+     - the sign-off's power figure
+   * - E11
+     - fault
+     - Run power_01 had no record, and runs/signoff.csv held older figures.
+     - Fixed: runs/power_01.rst, and runs/signoff.csv from run clean_07.
+     - the sign-off's record check
+   * - E12
+     - fault
+     - The text gave 1.345 pJ on each rising edge; the kit's view charges it on both
+       edges, 2.69 pJ a cycle, which gives the 2.859 mW a pin.
+     - Fixed in Section 12.7.
+     - none (the kit's view)
+   * - E13
+     - risk
+     - A gate enable stuck at one gives back the free clock and no bench output shows
+       it, and a delayed-enable flop stuck at zero is caught only on the 32x46 memory.
+     - Open: such mutants are to be listed with their reason.
+     - the mutant check after the change
+   * - E14
+     - note
+     - In scan shift the memories are clocked and written from shifting flops, as now,
+       so their contents are undefined after scan; the delayed-enable flops lengthen the
+       chains.
+     - Open: to be stated in the integration notes with the new chain lengths.
+     - scan flush, four-state check, reset_core run

@@ -499,7 +499,7 @@ bank over its configuration bus with the taps K = 64q to 64q + 63::
 
    t11 = sat11(rnd(t16, 5))
 
-The copy takes 696 clk cycles. It reads the profile memory in every second cycle, so a
+The copy takes 776 clk cycles (run power_01). It reads the profile memory in every second cycle, so a
 profile window access finds a free cycle in between. When the copy is complete, the
 banks are swapped by one of these rules:
 
@@ -1118,15 +1118,115 @@ VSS in the partition, against its 0.4% share, and 0.983% (6.19 mV) on VDD and 1.
 (7.09 mV) on VSS in the top, against 2.0%. Both levels together give 1.88% per rail at
 1.25 times peak power, against the limit of 3% (checks/ir_sum.py).
 
+12.7 Power at the peak workload
+-------------------------------
+
+The block's power target is 295 mW at the peak workload, as the sign-off's power
+analysis measures it. The block draws 347.2 mW there (runs clean_06 and clean_07),
+80.1 mW in each partition and 26.9 mW in the top. The analysis reads the kit's memory
+views, which charge each memory clock pin 1.345 pJ on each edge, rising and falling,
+whatever its enables do (2.859 mW a pin at 1.0625 GHz), and adds the fixed memory
+figures of Section 12.1, which no activity changes. The shares are given in Table 20
+(run power_01).
+
+.. table:: Table 20. Block power by kind at the peak workload, run clean_06
+
+   ======================================  =========  ========  =========
+   Kind                                    Partition  Top       Block
+   ======================================  =========  ========  =========
+   memory clock pins (kit views)           34.31 mW   11.44 mW  148.66 mW
+   fixed memory figures                    12.80 mW   6.00 mW   57.20 mW
+   memory data pins and leakage            1.48 mW    0.52 mW   6.43 mW
+   sequential cells                        13.37 mW   3.31 mW   56.80 mW
+   combinational cells                     13.34 mW   3.25 mW   56.63 mW
+   clock tree                              4.77 mW    2.33 mW   21.43 mW
+   total                                   80.08 mW   26.85 mW  347.16 mW
+   ======================================  =========  ========  =========
+
+The datapath is busy in every cycle of a frame. Only 424 of a partition's 7,617 flops
+load through an enable, and the rest, the FFT delay lines among them, take new data in
+every cycle, so gating registers saves about 1.3 mW in the block. The memory clock pins
+are the part that does not follow the work. Table 21 gives the duty of each memory port
+in the sign-off's power window of the workload (1,160 cycles), as the macro pins see it.
+
+.. table:: Table 21. Memory port duties in the workload window, run power_01
+
+   ======================  ==================  ====  =====  ====================
+   Memory                  Macro               Port  Duty   Gated saving, each
+   ======================  ==================  ====  =====  ====================
+   analysis coefficient    fakeram_32x46       ce    0.50   none
+   synthesis coefficient   fakeram_32x46       ce    0.50   none
+   active tap bank         fakeram_32x46       ce    0.50   none
+   standby tap bank        fakeram_32x46       ce    0      2.86 mW
+   analysis history        fakeregfile_128x64  ren   1.00   none
+                                               wen   0.50   1.43 mW
+   synthesis overlap       fakeregfile_128x64  both  1.00   none
+   reorder A and B         fakeregfile_64x64   both  1.00   none
+   CD profiles 0 to 3      fakeram7_256x32     ce    0      2.86 mW
+   ======================  ==================  ====  =====  ====================
+
+The memory clock pins that idle are therefore to be gated by their own access, behind
+the clock-gate wrapper cdeq_clock_gate placed in the memory's wrapper, with the scan
+enable on the cell's test enable so that every clock runs in scan shift. Only pins with
+idle cycles in the workload get a gate, because a gate costs hold and setup at its
+memory (Colac-CDEQ Design Review, Section 5): the clocks of both tap banks, since
+either can be the standby bank, the history's write clock and the four profile
+memories' clocks. The plan is as follows.
+
+- A single-port memory's clock is enabled in the cycle of an access and in the cycle
+  after it. The behavioural model of the 32x46 memory checks, at every clock edge, that
+  no two accesses follow each other, and it makes the output unknown on an edge without
+  a read. The edge after each access keeps both exactly as on a free clock, so the
+  memory sees the same sequence of accesses and the bench reads the same outputs. The
+  cost is that a memory read in every second cycle saves nothing.
+- A register file's read clock follows the same rule with its read enable, and its
+  write clock is enabled by the write enable alone, since a write port has no output.
+  The two clocks then need separate gates, where the tree now gives them one buffer.
+- The enables are the wrapper's memory-side enables, after the BIST multiplexer, so BIST
+  and configuration accesses reach the memory through the same gate. The delayed term is
+  a flop in the wrapper, reset by nothing and loaded every cycle. Each enable comes from
+  a register with 3 to 6 gates to the memory pin, and is timed at the gate's enable pin
+  like any other path, with no exception.
+- Which tap bank is idle changes at every swap, so each bank's gate follows its own
+  enable, never the bank select.
+- The gate cell cannot drive a memory clock pin within the 60 ps clock-pin slew at TT,
+  so the clock tree stage hangs the gate, not the pin, where the memory's own leaf
+  buffer now takes its clock, and that buffer drives the pin from the gate's output.
+  The gate's delay then clocks the memory later than its flops, which costs hold on its
+  inputs and setup on its read paths, so the gate is fed from a tree level that brings
+  the memory back to its flops' arrival. Hold, setup, the clock-pin slew and the skew
+  between the history's read and write clocks are judged on the clock tree database
+  before a full run.
+- In scan shift the gated memories are clocked and written from shifting flops, as now,
+  so their contents are undefined after scan.
+
+On the kit's views the gates would save 2.86 mW of the standby bank and 1.43 mW of the
+history's write clock in each partition, 17.2 mW in the four, and 11.4 mW at the idle
+profile memories, 28.6 mW in all. With about 1.3 mW from register groups with idle
+enables, the block would come to about 317 mW, short of the 295 mW target.
+Every figure of this paragraph rests on the kit's clock-pin energy and is an estimate.
+Gating the memories read in every second cycle would save 17.2 mW more in the
+partitions, but it removes the clock edge after each access that the memory model's
+checks read, so the bench would report every such read as a second access in a row.
+
+A profile copy under full traffic also reads a profile memory and writes the standby
+bank (Table 21 has them idle). In the bench's switch run the copy lasts 776 cycles,
+with the standby bank's enable at 0.165 and the profile memory's at 0.37. With the edge
+after each access kept, their clocks run in 0.33 and 0.67 of the cycles, about 5.7 mW
+over the gated workload, so that case is the peak once the idle memories are gated. The
+sign-off judges power and drop on the workload alone, so the grid is to be judged at
+1.25 times the higher of the two by an own power and drop run on a window of the
+switch run.
+
 13 Verification status
 ======================
 
-The checks that have been run are listed in Table 20. The bench runs are workload,
+The checks that have been run are listed in Table 22. The bench runs are workload,
 segments, gaps, runbit, switch, reset_core, reset_axi, axi_errors, parity, align and
 bist, each at both levels. The misses, each with its figure, are kept in the sign-off
 configuration's pending list.
 
-.. table:: Table 20. Checks run
+.. table:: Table 22. Checks run
 
    ===================  ==========================================  ==================================================
    Check                Command                                     Result
