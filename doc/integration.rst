@@ -13,7 +13,7 @@ hardened partition (cdeq_part) sit around a central hub that holds the top's own
 and four profile memories. The function, the registers and the port behaviour are
 given in Colac-CDEQ Specification and Colac-CDEQ Interface. This document gives what
 the chip needs to place, supply, clock, reset, test and time the block, for release
-1.2.
+1.3.
 
 The views handed over for the release are listed in Table 1. They are written from the
 final databases of both levels by the hand-off targets of the Makefile, and the timing
@@ -165,21 +165,21 @@ profile with all four partitions busy. The SRAMs are counted at the kit Liberty'
 power plus the specification's 1.2 mW for each 32x46, 2.0 mW for each 128x64 or
 64x64 and 1.5 mW for each 256x32 memory, so the memories' share is pessimistic. The
 latest figures are given in Table 6, each with its run. They come from the one-command
-run clean_06 (both sign-off runs and checks/ir_sum.py on them).
+run clean_07 (both sign-off runs and checks/ir_sum.py on them).
 
 .. table:: Table 6. Power and static IR drop at peak load, SS corner, 0.63 V
 
    ==================================================  ==============  =======================
    Quantity                                            Figure          Run
    ==================================================  ==============  =======================
-   block power at peak workload (mW)                   347.2           clean_06
-   one partition at peak workload (mW)                 80.1            clean_06
-   current in each rail (A)                            0.551           clean_06
-   top drop on VDD, share 2.0% (%)                     0.983           clean_06
-   top drop on VSS, share 2.0% (%)                     1.126           clean_06
-   partition drop on VDD, share 0.4% (%)               0.329           clean_06
-   partition drop on VSS, share 0.4% (%)               0.376           clean_06
-   both levels at 1.25 times peak power, limit 3% (%)  1.88            clean_06, ir_sum
+   block power at peak workload (mW)                   347.2           clean_07
+   one partition at peak workload (mW)                 80.1            clean_07
+   current in each rail (A)                            0.551           clean_07
+   top drop on VDD, share 2.0% (%)                     0.984           clean_07
+   top drop on VSS, share 2.0% (%)                     1.126           clean_07
+   partition drop on VDD, share 0.4% (%)               0.329           clean_07
+   partition drop on VSS, share 0.4% (%)               0.376           clean_07
+   both levels at 1.25 times peak power, limit 3% (%)  1.88            clean_07, ir_sum
    ==================================================  ==============  =======================
 
 The drop limit of 3% per rail at 1.25 times peak power is 2.4% at peak power, because
@@ -223,23 +223,26 @@ Each partition's clock pin has a leaf buffer of its own in the hub, at the corne
 its notch, so that the pin sees about 20 ps of slew at TT (run top_route_07); the
 partitions' timing views give a clock-to-output that does not follow the slew at
 that pin.
-The core clock reaches the top's registers 523 ps after its pin at SS on average (run
-clean_06). The chip's tree sees the mean insertion delays of Table 8. The range over every
-register and SRAM clock pin of the flat design comes from the hand-off timing reports
-of the rebuilt top and is not given yet.
+The core clock reaches the top's registers 525 ps after its pin at SS on average (run
+clean_07). The chip's tree sees the mean insertion delays of Table 8, with the range
+over every register and memory clock pin of the flat design, the partitions' included,
+from the hand-off timing reports of the same run (build/handoff/timing/insertion.txt,
+with the sign-off's derates).
 
-.. table:: Table 8. Mean insertion delay at the top's registers, run clean_06
+.. table:: Table 8. Insertion delay, run clean_07
 
-   ========  ======  ===========================
-   Clock     Corner  Mean at the top's registers
-   ========  ======  ===========================
-   clk       SS      523.1 ps
-   clk       TT      395.4 ps
-   clk       FF      324.2 ps
-   axi_aclk  SS      558.4 ps
-   axi_aclk  TT      421.2 ps
-   axi_aclk  FF      345.6 ps
-   ========  ======  ===========================
+   ========  ======  ===========================  ==========================
+   Clock     Corner  Mean at the top's registers  Range over every clock pin
+   ========  ======  ===========================  ==========================
+   clk       SS      525.1 ps                     429.1 to 667.7 ps
+   clk       TT      396.8 ps                     321.2 to 504.3 ps
+   clk       FF      325.3 ps                     261.8 to 412.9 ps
+   axi_aclk  SS      556.5 ps                     505.3 to 667.0 ps
+   axi_aclk  TT      419.7 ps                     381.7 to 510.5 ps
+   axi_aclk  FF      344.1 ps                     313.7 to 422.6 ps
+   ========  ======  ===========================  ==========================
+
+The core clock's range covers 32,828 pins and the AXI clock's 126.
 
 The port budgets of Section 9 count from the mean clock arrival at the block's
 registers, not from the clock pin. They assume that the chip's registers that face the
@@ -313,7 +316,7 @@ partition's scan_out pin to the block's scan_out bit, with no top flop between t
 The top's four chains hold the clk flops first and then the axi_aclk flops. Top chain 3
 passes from the clk flops to the axi_aclk flops through the lockup latch
 scan_lockup_3, clocked by clk, which holds the bit for half a cycle. The chain lengths
-come from the scan flush of the final netlists (Colac-CDEQ Specification, Table 20).
+come from the scan flush of the final netlists (Colac-CDEQ Specification, Table 22).
 
 .. table:: Table 11. Scan chains
 
@@ -379,7 +382,7 @@ input frame by a fixed number of cycles. The bench's workload run measures these
 figures (Colac-CDEQ Specification, Section 10.1). Each exchange between the
 partitions is designed for 4 cycles, and the exchange latency check reads 4 to 5
 cycles each way in the final netlists, against a limit of 5 (Colac-CDEQ
-Specification, Table 20).
+Specification, Table 22).
 
 The port budgets of functional mode are listed in Table 12. Shift mode keeps the same
 budgets. Each input is driven by a BUFx4_ASAP7_75t_R in the block's constraints, each
@@ -441,20 +444,25 @@ slack, the total negative slack and the failing endpoints of every clock group, 
 the worst paths of each group, the clock latency at the registers and the parasitic
 annotation. The latest worst slack of each scope, over both clock groups, is given in
 Table 13, from ``make handoff`` on the netlists and extractions of the sign-off runs of
-run clean_06.
+run clean_07.
 
 .. table:: Table 13. Worst slack (ps)
 
    =====  =====  ========  =======  =======  =======
    Scope  Mode   Setup SS  Hold SS  Hold TT  Hold FF
    =====  =====  ========  =======  =======  =======
-   part   func   +12.1     +15.0    +12.5    +5.8
-   part   shift  +9,071.1  +15.6    +16.1    +8.7
-   top    func   +7.2      +15.7    +16.6    +9.3
-   top    shift  +4,742.8  +18.8    +15.4    +10.0
-   flat   func   +7.2      +6.9     +6.8     +2.6
-   flat   shift  +4,742.8  +7.1     +7.0     +2.3
+   part   func   +14.1     +13.8    +14.7    +9.8
+   part   shift  +9,073.1  +14.4    +15.2    +10.1
+   top    func   +6.9      +14.0    +15.9    +10.2
+   top    shift  +4,744.5  +20.7    +17.5    +10.2
+   flat   func   +6.9      +4.8     +8.2     +6.1
+   flat   shift  +4,744.5  +8.0     +8.3     +5.6
    =====  =====  ========  =======  =======  =======
+
+On the paths through the partitions' outputs (group part_outputs), the top alone, with
+the partition's early view for hold, reads hold at +43.4, +22.1 and +10.5 ps at SS, TT
+and FF, and flat timing +47.9, +24.5 and +11.6 ps. Setup there reads +67.2 ps in the top
+alone and +60.8 ps flat.
 
 Flat timing is the reference for the chip. The top alone leaves out the paths inside
 the partitions, and its view of a partition's pins comes from a timing model. Note
@@ -537,11 +545,9 @@ project standing in. They are listed in Table 15.
    ========================  =========================================  =======================================
 
 The other open items are the rows of signoff/pending, each with its figure, from the
-top's full sign-off in run clean_06 (verdict SIGNOFF OPEN with only the 'tool:' groups
-open). The clock-pin slew at TT, open until run signoff_08, is met (46.1 ps against
-60 ps). Hold at FF is met by +9.3 ps in the top alone and by +2.6 ps flat, on the scan
-input path from scan_in[2] into u_merger.hold_i2[4], whose input delay counts from a
-mean clock arrival that differs between the two sessions (Section 11).
+top's full sign-off in run clean_07 (verdict SIGNOFF OPEN with only the 'tool:' groups
+open). The clock-pin slew at TT is met (48.5 ps against 60 ps). Hold at FF is met by
++10.2 ps in the top alone and by +6.1 ps flat.
 
 These limits are known besides the open items:
 

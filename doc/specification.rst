@@ -916,10 +916,9 @@ late view at SS and the early one at TT and FF. The top's sign-off reads the SS 
 view as slow, the TT early view as typical and the FF early view as fast, so its hold
 at SS on the partitions' outputs is read at the longest arrival. The hand-off's top
 reports read the late view for setup and the early view for hold (read_liberty -min).
-On run clean_06's databases, hold at SS through the partitions' outputs read +42.6 ps
-in the top alone with the early view, +59.8 ps with the late one and +46.9 ps flat, in
-a probe with the hand-off script of commit 46c388f. The next clean run's figures will
-replace these.
+In run clean_07 hold at SS through the partitions' outputs reads +43.4 ps in the top
+alone with the early view and +47.9 ps flat. On run clean_06's databases the late view
+read those paths 17.2 ps better than the early one (+59.8 against +42.6 ps).
 
 The top's final stage changes no wire. On the extraction of the ECO's database it swaps
 to the SLVT flavour of the same footprint the cells of each output port path with less

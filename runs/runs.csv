@@ -84,3 +84,7 @@ part-route-10,part,routing,12,,,151.20,,12.1,0.0,-1.6,0,0,clean_06
 part-eco-10,part,eco,12,53576,7761,151.20,,12.1,0.0,5.8,,0,clean_06
 top-route-12,top,routing,12,,,312.12,,-2.2,-3.8,-7.0,0,0,clean_06
 top-eco-14,top,eco,12,15061,,312.12,,7.2,0.0,9.3,,0,clean_06
+part-route-11,part,routing,12,,,151.20,,14.1,0.0,3.8,0,0,clean_07
+part-eco-11,part,eco,12,53586,7762,151.20,,14.1,0.0,9.8,,0,clean_07
+top-route-13,top,routing,12,,,312.12,,-6.6,,-6.5,0,0,clean_07
+top-eco-15,top,eco,12,15122,,312.12,,6.9,0.0,10.2,,0,clean_07

@@ -10,25 +10,29 @@ memories. The design is in ASAP7 with 36 SRAMs. doc/specification.rst describes 
 doc/interface.rst gives every port and register, and doc/design_review.rst keeps the
 review findings with the tests that cover them.
 
-![Routed top (run clean_06) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
+![Routed top (run clean_07) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
 
-The picture shows the whole routed top of run clean_06, with that run's partition drawn
+The picture shows the whole routed top of run clean_07, with that run's partition drawn
 into each copy.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit whose message names it. It hands the block over from run
-clean_06: one `make -j 2 signoff` from a fresh clone of commit 2dff43f with an empty
-build folder, which built both levels, ran both sign-offs, flat timing and every check,
-and stopped only in its last step, `make handoff`, on a fault of the new view rewrite
-(an output edge with a shortest path only). With that mended (commit 64d79eb), `make
-handoff` in the same build folder rewrote the partition's views with the same content,
-redid no other stage, and built the hand-off (see runs/clean_06.rst). The partition is
-signed off (SIGNOFF PASS). The top's verdict is SIGNOFF OPEN with only its three
-'tool:' groups open, so the design as a whole is not signed off.
-`make handoff` builds the views for integration; doc/integration.rst describes them.
-Release 1.1 (commit a461723, run clean_03) and Release 1.0 (commit 8eaf2e4, databases
-built in steps) came before it.
+Release 1.3 is the commit whose message names it. It hands the block over from run
+clean_07: one `make -j 2 signoff` from a fresh clone of commit f548a13 with an empty
+build folder, which built both levels, ran both sign-offs, flat timing, every check and
+`make handoff`, and ended by itself with exit status 0 in 2 hours 34 minutes (see
+runs/clean_07.rst, which also gives the MD5 of every stage's output at both levels).
+The partition is signed off (SIGNOFF PASS). The top's verdict is SIGNOFF OPEN with only
+its three 'tool:' groups open, so the design as a whole is not signed off. Against
+release 1.2 the flow repeats: the two stages that had written other databases from
+equal inputs, the top's clock tree and the partition's cell mirroring, now repeat
+(run repeat_01), and a second run of the top from the same partition databases (run
+clean_07b, with the partition's ECO, final stage and views) gave equal checksums for
+every stage's output of both levels through GDS. Each level's timing view is now handed over as an
+early and a late model at SS, TT and FF (doc/integration.rst, Section 11).
+`make handoff` builds the views for integration. Release 1.2 (commit 70c71b6, run
+clean_06), Release 1.1 (commit a461723, run clean_03) and Release 1.0 (commit 8eaf2e4)
+came before it.
 
 ## RTL freeze
 
@@ -48,98 +52,92 @@ hold-fixed partition (run part-cts-04, 54.1%) is the locked die-area goal:
 
 ## Targets and results
 
-The table compares the specification's targets with run clean_06 (see Release 1.2):
+The table compares the specification's targets with run clean_07 (see Release 1.3):
 the partition's sign-off, whose verdict is SIGNOFF PASS, the top's sign-off, and the
-flat timing and own checks on the same databases. runs/signoff.csv and runs/runs.csv
-hold the figures, and runs/*.rst the records. SRAM paths and power rest on
+flat timing, hand-off reports and own checks on the same databases. runs/signoff.csv and
+runs/runs.csv hold the figures, and runs/*.rst the records. SRAM paths and power rest on
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +12.1 ps; top +7.2 ps, output budgets +29.3 ps | clean_06 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | partition +14.7 / +12.5 / +5.8 ps; top +15.7 / +16.9 / +9.3 ps | clean_06 |
-| Flat timing | setup at SS and hold at FF across both levels | func SS setup +7.2 ps, func FF hold +2.6 ps, shift FF hold +2.3 ps, shift SS setup +4,742.8 ps; hold at SS and TT +6.8 ps or more | scripts/flat_timing.tcl and the hand-off reports in clean_06 |
-| Throughput | 64 cycles per 128-sample frame | 64 (latency 568 cycles) | clean_06 bench |
-| Partition cells | about 27,000, ceiling 54,000 | 49,141 synthesized, 53,576 placed after the ECO | synth_01, clean_06 |
-| Top cells | about 16,000 | 9,845 synthesized, 15,061 placed | synth_01, clean_06 |
-| Partition utilization | 54% over the L | 53.2% after the ECO (side 151.20 um) | checks/utilization.tcl in clean_06 |
-| Channels | at most 10 um | 9.72 um (die 312.12 um) | scripts/check_floorplan.tcl in clean_06 |
-| SLVT share | at most 32% of cells | partition 9.1%, top 5.0% | checks/slvt.py in clean_06 |
-| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py in clean_06 |
-| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan in clean_06 |
+| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +14.1 ps; top +6.9 ps, output budgets +24.2 ps | clean_07 |
+| Hold | 8 ps uncertainty, at SS, TT and FF | partition +13.7 / +14.8 / +9.8 ps; top +14.0 / +15.9 / +10.2 ps | clean_07 |
+| Flat timing | setup at SS and hold at every corner across both levels | func SS setup +6.9 ps; func hold +4.8 / +8.2 / +6.1 ps at SS / TT / FF; shift hold +8.0 / +8.3 / +5.6 ps; shift SS setup +4,744.5 ps | hand-off reports and scripts/flat_timing.tcl in clean_07 |
+| Partition outputs | the top's view agrees with flat timing | hold at SS through the partitions' outputs +43.4 ps in the top alone (early view), +47.9 ps flat | hand-off reports in clean_07 |
+| Throughput | 64 cycles per 128-sample frame | 64 (latency 568 cycles) | clean_07 bench |
+| Partition cells | about 27,000, ceiling 54,000 | 49,141 synthesized, 53,586 placed after the ECO | synth_01, clean_07 |
+| Top cells | about 16,000 | 9,845 synthesized, 15,122 placed | synth_01, clean_07 |
+| Partition utilization | 54% over the L | 53.3% after the ECO (side 151.20 um) | checks/utilization.tcl in clean_07 |
+| Channels | at most 10 um | 9.72 um (die 312.12 um) | scripts/check_floorplan.tcl in clean_07 |
+| SLVT share | at most 32% of cells | partition 9.1%, top 4.8% | checks/slvt.py in clean_07 |
+| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py in clean_07 |
+| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan in clean_07 |
 | Equalization | profile of largest dispersion | -23.9 dB against an ideal compensator at 420 ps/nm | model study |
-| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | clean_06 |
-| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | clean_06, verify_02 |
-| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.983% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | clean_06; checks/ir_sum.py |
-| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 46.1 ps (profile_wdata[16]) | clean_06 |
-| Port skew | 47 ps (5% of the period) | partition 13.1 ps; top 9.0 ps (clk), 67.1 ps (axi_aclk, limit 94 ps) | clean_06 |
-| Power | (peak workload) | partition 80.1 mW; block 347.2 mW | clean_06 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, only the three 'tool:' groups open | clean_06 |
+| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | clean_07 |
+| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | clean_07, verify_02 |
+| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.984% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | clean_07; checks/ir_sum.py |
+| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 48.5 ps (profile_wdata[16]) | clean_07 |
+| Port skew | 47 ps (5% of the period) | partition 14.1 ps; top 11.0 ps (clk), 69.1 ps (axi_aclk, limit 94 ps) | clean_07 |
+| Power | 295 mW at the peak workload (Section 12.7) | partition 80.1 mW; block 347.2 mW (not met) | clean_07 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, only the three 'tool:' groups open | clean_07 |
 
 ## Status
 
 The design is not signed off: the partition is, and the top has nothing open but its
-'tool:' rows. The table's figures and the closed items come from run clean_06 (flow of
-commit 2dff43f; the hand-off of commit 64d79eb, whose only flow change is in the view
-rewrite and left every view's content as it was); each open item names its own run.
+'tool:' rows. The table's figures and the closed items come from run clean_07 (flow of
+commit f548a13); each open item names its own run.
 
 Closed: the specification and bit-exact model, the full RTL of both levels at width 12
 (frozen), the self-checking testbench with eleven runs that pass at both levels, SDC for
 the func and shift modes of both levels, and the flow from RTL to GDS at both levels,
-ECO stages included. One `make -j 2 signoff` from a fresh clone (run clean_06) built
-both levels and ran both sign-offs in 2 hours 38 minutes: the partition to SIGNOFF PASS
-in 1 hour 44 minutes (routing without violation, two ECO rounds), the top routed without
-violation, its ECO stage ended by itself after three rounds, and its sign-off passed
-every group but the three 'tool:' ones: setup, hold and every port budget at every
-corner, clock-pin and signal slew, port skew, no short, no routing rule violation, LVS,
-the gate-level bench, and its grid within its share of the drop budget. Flat timing,
-the scan flush of all 28 chains, the scan isolation proof, every own check and every
-fault case passed on these databases. The partition's TT and FF timing views, and the
-block's, now give each output's shortest clock-to-output (flow/view_arcs.tcl): the
-installed model writer keeps the longest arrival only, by which the top alone had read
-the partitions' merge outputs about 7 ps better than flat timing (run view_arcs_01).
-CI runs `make -j 8 check` in about 10 minutes (10 minutes on a clean clone of commit
-2dff43f).
+ECO stages included. One `make -j 2 signoff` from a fresh clone (run clean_07) built
+both levels, ran both sign-offs, every check and the hand-off in 2 hours 34 minutes:
+the partition to SIGNOFF PASS in 1 hour 34 minutes (routing without violation, two ECO
+rounds), the top routed without violation, its ECO stage ended by itself after three
+rounds, and its sign-off passed every group but the three 'tool:' ones: setup, hold and
+every port budget at every corner, clock-pin and signal slew, port skew, no short, no
+routing rule violation, LVS, the gate-level bench, and its grid within its share of the
+drop budget. Flat timing, the hand-off reports of every scope, mode and corner, the scan
+flush of all 28 chains, the scan isolation proof, every own check and every fault case
+passed on these databases. Run clean_07b repeated every database, view, netlist,
+extraction and GDS of both levels from the partition's routing on (39 of 39 checksums
+equal). CI runs `make -j 8 check` in about 10 minutes
+(10 to 15 minutes on clean clones of commits f548a13 and 889c25a).
 
 Open:
 
-- The one command did not run to its end unaided: `make handoff`, its last step,
-  stopped in run clean_06 on the top's scan outputs, which have a shortest path only,
-  and was run again after commit 64d79eb in the same build folder. The flow of that
-  commit has not run from a fresh clone.
-- Flat hold at FF keeps +2.6 ps (func) and +2.3 ps (shift), on the scan input path from
-  scan_in[2] into u_merger.hold_i2[4], which the top alone reads at +10.0 ps: its input
-  delay counts from the mean clock arrival of every register in the session, and flat
-  timing counts the partitions' registers in that mean. The SS view keeps the longest
-  clock-to-output, so the top alone reads hold at SS on the partitions' outputs at their
-  longest arrival; flat timing reads hold at SS at +6.9 ps (hand-off reports).
-- Runs at the same thread counts repeat in part: run clean_06 repeated clean_03's and
-  clean_05's partition exactly up to its ECO database, and the top's synthesis,
-  floorplan and placement, but in clean_05 the top's clock tree stage wrote a database of
-  other content than clean_03's with the same log, and its detailed routing parted from
-  there (clean_06's tree read other views, so it does not show whether that repeats).
-- The stepped ECO route (commit ebcb8e6) gains only where its first pass leaves fewer than
-  the router's 100 violations; in the top's first round of clean_06 (399 nets, 343
-  violations after the first pass) routing took 27 minutes at 12 threads.
+- Power at the peak workload is 347.2 mW against the specification's 295 mW target.
+  The plan in the specification's Section 12.7 gates the idle memory clocks by their own
+  access and estimates the block at about 317 mW on the kit's memory views, short of the
+  target, because the 32x46 memory model's bench checks need a clock edge after every
+  access (run power_01). Its review (Colac-CDEQ Design Review, Section 5) left the gate's
+  hold and setup cost at the memories open. No RTL has changed yet.
+- The top's DRC deck ran on 205 of the die's 1,024 windows in the sign-off, and on
+  four other draws of 205 in which every judged marker lies on a nested memory pin (runs
+  top_drc_seed1 to 4); the partition's on 52 of 256 in each sign-off run and on four other draws
+  of 52 (runs part_drc_seed1 to 4, all passing).
+- The stepped ECO route gains only where its first pass leaves fewer than the router's
+  100 violations; in the top's first round of clean_07 (471 violations after the first
+  pass) routing took four passes.
 - repair_timing's own last hold figure is not the extraction's, and the ECO's slew repair
   uses repair_design, which reads no extraction (EST-0027): the top's final stage swaps
-  the drivers still over their limit to SLVT without new routing (two in run clean_06);
+  the drivers still over their limit to SLVT without new routing (one in run clean_07);
   a driver that is already SLVT would stay over its limit.
-- The top's DRC deck ran on 205 of the die's 1,024 windows, the partition's on 52 of 256
-  in each sign-off run and on four other draws of 52 (runs part_drc_seed1 to 4, all
-  passing).
+- The block's own sign-off reads one partition view a corner, the late one at SS, so its
+  hold at SS on the partitions' outputs is read at their longest arrival; the hand-off
+  reports read the early view for hold (+43.4 ps, flat +47.9 ps).
 
 Known tool limits: the sign-off's placement and macro-overlap checks take each partition's
 whole bounding box as occupied, because the kit's technology LEF has no OVERLAP layer, so
-the hub's cells in the notches read as overlaps (1,178 and 87,191 in run clean_06, 1,177
-and 86,954 in run clean_05).
+the hub's cells in the notches read as overlaps (1,171 and 87,238 in run clean_07).
 scripts/check_top_placement.tcl stands in for both. The top's DRC draws the memories
 inside the partitions as empty cells, without their LEF pins, so the partition's via pads
 on those pins read as 2,916 M4 width and 20 M4 spacing markers; scripts/check_nested_pins.py
 stands in, and shows that every marker lies on such a pin. These are the rows in
 signoff/pending that start with 'tool:', tried again under signoff 1.6d in runs clean_03,
-clean_05 and clean_06 with the same result. The global router closes the top routing layer over a block whose
-obstructions reach the layer below it, which is why the abstract stops at M5.
+clean_05, clean_06 and clean_07 with the same result. The global router closes the top
+routing layer over a block whose obstructions reach the layer below it, which is why the
+abstract stops at M5.
 
 ## Tools
 
@@ -155,14 +153,17 @@ Icarus Verilog, Python 3 with NumPy, and GNU make.
                           # checks that need no routed layout and the scan flush of the
                           # placed partition
     make -j 2 signoff     # both levels to GDS, sign-off of each, flat timing, scan flush,
-                          # own checks, fault cases, then make handoff; two jobs let the
-                          # top's placement and routing run beside the partition's ECO
-                          # and sign-off (thread counts pinned per stage in flow/flow.mk:
-                          # the partition's routing 14, the top's routing 11 and ECO 12,
-                          # the partition's ECO 4; sign-off jobs 4 and 12)
-    make handoff          # views of both levels in build/handoff (GDS, LEF, Liberty by
-                          # corner, netlists, extraction, SDC), the timing reports of
-                          # each level and flat, and the drop maps
+                          # own checks, fault cases, make handoff and make checksums;
+                          # two jobs let the top's placement and routing run beside the
+                          # partition's ECO and sign-off (thread counts pinned per
+                          # stage in flow/flow.mk: the partition's routing 14, the
+                          # top's routing 11 and ECO 12, the partition's ECO 4, the
+                          # mirroring 1; sign-off jobs 4 and 12)
+    make handoff          # views of both levels in build/handoff (GDS, LEF, early and
+                          # late Liberty by corner, netlists, extraction, SDC), the
+                          # timing reports of each level and flat, and the drop maps
+    make checksums        # MD5 of every stage's output at both levels, for comparing
+                          # runs (build/checksums.txt; make signoff ends with it)
     make scan-isolation   # proof on the final netlists that no flop captures a scan input
                           # in func mode and that every scan output carries only a chain's
                           # last flop (the reasons for the top's two scan exceptions)
