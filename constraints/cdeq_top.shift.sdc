@@ -20,8 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
-# Shift mode holds the scan enable high, so every chain shifts.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths to the scan flops and the
+# clock gates are timed against the shift clock, and the shift and capture
+# paths are both timed at the 10 ns cycle.
 # Shift mode holds the test mode high.
 set_case_analysis 1 [get_ports test_mode]
 

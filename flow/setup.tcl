@@ -88,9 +88,9 @@ proc read_constraints {} {
     # The flow leaves the scan enable and test mode free, so that repair also
     # sees the shift paths that the sign-off modes hold apart.
     unset_case_analysis [get_ports {scan_en test_mode}]
-    # scan_en only switches under the 10 ns shift clock, where sign-off times
-    # it; at the core clock its fanout to every flop would draw a tree of
-    # buffers that no mode needs.
+    # scan_en only switches under the 10 ns shift clock, where the shift mode
+    # times its setup; at the core clock its fanout to every flop would draw a
+    # tree of buffers that no mode needs. Its hold is repaired here.
     set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -59,9 +59,10 @@ module cdeq_axi_slave
   // ---------------------------------------------------------------------------
   // Request selection
   // ---------------------------------------------------------------------------
-  // Readies are raised one cycle after the address is seen, so that an access
-  // to a core resource is never accepted while the core is seen in reset and
-  // no ready depends on an input in the same cycle.
+  // Readies are raised one cycle after the address is seen, so that no ready
+  // depends on an input in the same cycle. A core ready also takes rst_n as
+  // sampled at this edge, so that none rises at the edge at which the reset
+  // register first captures the core reset.
   logic core_ready;
   logic read_eligible;
   logic write_eligible;
@@ -71,7 +72,7 @@ module cdeq_axi_slave
   logic read_accept;
   logic write_accept;
 
-  assign core_ready     = !core_reset_seen && !core_ack;
+  assign core_ready     = core_rst_n && !core_reset_seen && !core_ack;
   assign read_eligible  = s_axi_arvalid && (!is_core_address(s_axi_araddr) || core_ready);
   assign write_eligible = s_axi_awvalid && s_axi_wvalid && (!is_core_address(s_axi_awaddr) || core_ready);
   assign pick_write     = write_eligible && (!read_eligible || prefer_write);

@@ -25,6 +25,7 @@ module cdeq_config
   input  logic                                  running,
   input  logic                                  drained,
   input  logic                                  swap_taken,
+  input  logic                                  frame_done,
   input  logic [31:0]                           pair_count,
   output logic                                  swap_pending,
 
@@ -65,6 +66,11 @@ module cdeq_config
 );
 
   localparam int SETTLE_BITS = $clog2(DRAIN_CYCLES + 1);
+  // A frame's bank reaches cfg_bank_used 151 cycles after its frame_done
+  // (workload and switch runs), and the datapath has no stall after the
+  // input, so 192 cycles leave margin.
+  localparam int REACH_CYCLES = 192;
+  localparam int REACH_BITS   = $clog2(REACH_CYCLES + 1);
 
   typedef enum logic [1:0] {
     BANK_IDLE,
@@ -218,8 +224,15 @@ module cdeq_config
   // Busy is also held until the last frame tagged with the old bank has had
   // time to reach every equalizer. Without it, a cfg_bank_used still at its
   // reset value could match the new bank before the old frames arrive.
+  // The bank reports are levels that can name the new bank before any frame
+  // carries it (after a core reset or swaps made while stopped), so busy also
+  // waits for a frame accepted after the swap to end at the input and to pass
+  // the pipeline ahead of the equalizers.
   logic [SETTLE_BITS-1:0] settle_count;
   logic                   settle_done;
+  logic [REACH_BITS-1:0]  reach_count;
+  logic                   frame_seen;
+  logic                   reached;
   logic                   stopped_drained;
   logic                   bank_used_new;
   logic                   swap_now;
@@ -227,6 +240,7 @@ module cdeq_config
   assign settle_done     = settle_count == SETTLE_BITS'(DRAIN_CYCLES);
   assign stopped_drained = !running && drained;
   assign bank_used_new   = cfg_bank_used == {4{active_bank}};
+  assign reached         = frame_seen && reach_count == REACH_BITS'(REACH_CYCLES);
   assign swap_now        = bank_state == BANK_SWAP && !swap_taken && stopped_drained;
 
   logic swap_pair_clk;
@@ -257,6 +271,8 @@ module cdeq_config
       active_profile   <= 2'd0;
       selected_profile <= 2'd0;
       settle_count     <= '0;
+      reach_count      <= '0;
+      frame_seen       <= 1'b0;
     end else begin
       case (bank_state)
         BANK_IDLE: begin
@@ -272,6 +288,8 @@ module cdeq_config
         end
         BANK_SWAP: begin
           settle_count <= '0;
+          reach_count  <= '0;
+          frame_seen   <= 1'b0;
           if (swap_taken || swap_now) begin
             active_bank    <= !active_bank;
             active_profile <= selected_profile;
@@ -287,7 +305,13 @@ module cdeq_config
           if (!settle_done) begin
             settle_count <= settle_count + 1'b1;
           end
-          if (stopped_drained || (settle_done && bank_used_new)) begin
+          if (frame_done) begin
+            frame_seen <= 1'b1;
+          end
+          if (frame_seen && !reached) begin
+            reach_count <= reach_count + 1'b1;
+          end
+          if (stopped_drained || (settle_done && reached && bank_used_new)) begin
             bank_state <= BANK_IDLE;
           end
         end

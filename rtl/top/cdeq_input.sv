@@ -23,6 +23,7 @@ module cdeq_input
   input  logic                    active_bank,
   input  logic                    swap_pending,
   output logic                    swap_taken,
+  output logic                    frame_done,
   output logic                    running,
   output logic                    drained,
   output logic [31:0]             pair_count,
@@ -186,11 +187,13 @@ module cdeq_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       swap_taken     <= 1'b0;
+      frame_done     <= 1'b0;
       seg_misaligned <= 1'b0;
       seg_odd        <= 1'b0;
       short_prelude  <= 1'b0;
     end else begin
       swap_taken     <= accept && pair_open && swap_pending;
+      frame_done     <= frame_end;
       seg_misaligned <= running && seg_start && position != 6'd0;
       seg_odd        <= running && seg_start && position == 6'd0 && !parity;
       short_prelude  <= accept && frame_open && !port_prelude && !payload && open_prelude_only;

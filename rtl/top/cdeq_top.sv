@@ -87,6 +87,7 @@ module cdeq_top
   logic                    active_bank;
   logic                    swap_pending;
   logic                    swap_taken;
+  logic                    frame_done;
   logic                    running;
   logic                    drained;
   logic [31:0]             pair_count;
@@ -119,6 +120,7 @@ module cdeq_top
     .active_bank     (active_bank),
     .swap_pending    (swap_pending),
     .swap_taken      (swap_taken),
+    .frame_done      (frame_done),
     .running         (running),
     .drained         (drained),
     .pair_count      (pair_count),
@@ -416,6 +418,7 @@ module cdeq_top
     .running          (running),
     .drained          (drained),
     .swap_taken       (swap_taken),
+    .frame_done       (frame_done),
     .pair_count       (pair_count),
     .swap_pending     (swap_pending),
     .busy             (busy),
