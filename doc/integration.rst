@@ -128,7 +128,8 @@ top_pins_01).
 The input port registers sit at the outer end of the west channel beside their pins,
 and the output port registers at the outer end of the east one. The AXI slave, the
 register block and the copy engine have their registers in a band along the hub's
-south side, and each reset is registered at its port.
+south side. rst_n is registered at its port, and axi_aresetn is taken directly by the
+AXI slave's flops (Section 6).
 
 4 Supply
 ========
@@ -260,13 +261,14 @@ block, and no flip-flop has an asynchronous reset.
 
 .. table:: Table 9. Resets
 
-   ===========  ========  ==================  =======================  ==================
-   Port         Clock     Shortest pulse      Input delay (func)       Registered
-   ===========  ========  ==================  =======================  ==================
-   rst_n        clk       two clk cycles      376 ps                   at its pin, on clk
-   axi_aresetn  axi_aclk  one axi_aclk cycle  1,035 ps                 at its pin, on
-                                                                       axi_aclk
-   ===========  ========  ==================  =======================  ==================
+   ===========  ========  ==================  ==================  ==============================
+   Port         Clock     Shortest pulse      Input delay (func)  Registered
+   ===========  ========  ==================  ==================  ==============================
+   rst_n        clk       two clk cycles      376 ps              at its pin on clk, and in the
+                                                                  AXI slave on axi_aclk
+   axi_aresetn  axi_aclk  one axi_aclk cycle  1,035 ps            no, the synchronous reset of
+                                                                  the AXI slave's flops
+   ===========  ========  ==================  ==================  ==============================
 
 A core reset alone (rst_n) flushes the frames in flight, clears RUN, the tap bank
 state, the copy engine, the BIST state and every core register, and keeps the SRAM
@@ -274,12 +276,17 @@ contents and the AXI slave. Output samples that are already past the reset front
 leaving, with correct values, for at most 16 cycles after rst_n falls. After the reset,
 out_valid stays low until software selects a profile and sets RUN again. While the
 core is in reset, the AXI slave holds ready low for accesses to core resources and
-serves its own registers.
+serves its own registers. It computes those readies from rst_n as sampled at the same
+axi_aclk edge as well as from its register of rst_n, so no ready for a core access
+rises at an edge at which it sees the core reset.
 
 An AXI reset alone (axi_aresetn) clears the AXI slave and the AXI-domain registers
-and holds every AXI ready low. It leaves the sample streams, the core registers, a
-profile copy and a BIST untouched. A core access in flight completes its register or
-memory operation but returns no response.
+and holds every AXI ready low. axi_aresetn is not registered at its pin. The AXI slave
+takes it directly as the synchronous reset of its flops and of its SCRATCH clock-gate
+enables, within the port's budget, and the clk domain sees it through the slave's
+register of it. An AXI reset leaves the sample streams, the core registers, a profile
+copy and a BIST untouched. A core access that the AXI slave has accepted and not yet
+answered completes its register or memory operation but returns no response.
 
 With both resets asserted, the effects of both add up. The datapath is flushed, the
 core and AXI-domain registers return to their reset values, every AXI ready is low,
@@ -287,8 +294,9 @@ and the SRAM contents are kept. The
 testbench starts every run this way, with both resets low for 24 clk cycles and
 released together ahead of a rising edge that both clocks share. Each domain leaves
 reset in time to take a transfer in the first cycle after its reset is released. A
-core access in the first cycle after rst_n rises is accepted as soon as the AXI slave
-sees rst_n high, through its one register of rst_n on axi_aclk, and never gets SLVERR.
+core access presented during a core reset or in the first cycle after rst_n rises is
+accepted once the AXI slave sees rst_n high, at the latency of Colac-CDEQ Interface,
+Table 8, and answered OKAY. It never gets SLVERR.
 The outcomes of each reset against a request in flight and in the first cycle after
 it are given in Colac-CDEQ Interface, Sections 7.3 and 7.4.
 
@@ -304,7 +312,7 @@ are listed in Table 10.
    =========  ===  =====  =================================================
    Port       Dir  Width  Use
    =========  ===  =====  =================================================
-   scan_en    in   1      shift enable, 1 in shift
+   scan_en    in   1      shift enable, 1 while the chains shift
    test_mode  in   1      test mode, 1 in shift, 0 in functional mode
    scan_in    in   28     chain inputs
    scan_out   out  28     chain outputs
@@ -333,16 +341,20 @@ come from the scan flush of the final netlists (Colac-CDEQ Specification, Table 
 
 The longest chain sets the shift length at 1,270 cycles, 12.7 us at the shift clock of
 10 ns. The shift inputs carry the functional input budget of 376 ps against clk and
-scan_out the output budget of 423 ps. In functional mode, where scan_en is low, the
-setup of scan_in and scan_out is not timed, because no flop captures a scan input there
-and the tester reads scan_out only while shifting. Their hold is timed in both modes.
-The scan isolation check (make scan-isolation) proves on the final netlists that every
-load of a scan input is the SI pin of a flop whose scan enable is low in functional
-mode, or a partition's scan input, and that every scan output comes from a scan flop or
-a partition's scan output through buffers, inverters and lockup latches only. Both clocks shift together with aligned edges.
-The scan flush simulation proves each chain's order and length without delays, with
-the memories as black boxes. The SRAMs are not on any chain and are tested by the
-memory BIST.
+scan_out the output budget of 423 ps. The shift mode's constraints hold test_mode high
+and leave scan_en free, so the paths from scan_en to the SE pins of the scan flops and
+to the test enables of the clock gates are timed for setup and hold at every corner,
+with the budget of Table 12 against the 10 ns shift clock. Functional mode holds scan_en
+and test_mode low, so test_mode is held in both modes and its budget is not timed. In
+functional mode the setup of scan_in and scan_out is not timed, because no flop captures
+a scan input there and the tester reads scan_out only while shifting. Their hold is
+timed in both modes. The scan isolation check (make scan-isolation) proves on the final
+netlists that every load of a scan input is the SI pin of a flop whose scan enable is
+low in functional mode, or a partition's scan input, and that every scan output comes
+from a scan flop or a partition's scan output through buffers, inverters and lockup
+latches only. Both clocks shift together with aligned edges. The scan flush simulation
+proves each chain's order and length without delays, with the memories as black boxes.
+The SRAMs are not on any chain and are tested by the memory BIST.
 
 8 Memory BIST
 =============
@@ -355,9 +367,9 @@ Section 4. A BIST is run in these steps:
    drained = 1 (bit 1) and busy = 0 (bit 2).
 2. Write 1 to BIST_CTRL (0x0120). The write ends with SLVERR unless RUN is clear, the
    datapath is drained, busy is clear and no BIST runs.
-3. Poll STATUS until bist_done (bit 9) is set. The profile memories' engines set the
-   length at 2,562 clk cycles, while each partition's BIST ends 772 cycles after its
-   start.
+3. Poll STATUS until bist_done (bit 9) is set, 2,562 clk cycles after s_axi_bvalid of
+   the BIST_CTRL write rises. The profile memories' engines set that length, while each
+   partition's BIST ends 772 cycles after its start.
 4. Read bist_pass (STATUS bit 10), and the fail bits in BIST_FAIL_PART (0x0124, bit
    8p + s for SRAM s of partition p) and BIST_FAIL_TOP (0x0128, bit s for profile
    memory s).
@@ -385,10 +397,10 @@ cycles each way in the final netlists, against a limit of 5 (Colac-CDEQ
 Specification, Table 22).
 
 The port budgets of functional mode are listed in Table 12. Shift mode keeps the same
-budgets. Each input is driven by a BUFx4_ASAP7_75t_R in the block's constraints, each
-output drives 10 fF, and the minimum input and output delay is 0 ps. The chip must
-meet these budgets from its registers, clocked as described in Section 5, to the
-block's pins.
+budgets, and it times scan_en, which functional mode holds low (Section 7). Each input
+is driven by a BUFx4_ASAP7_75t_R in the block's constraints, each output drives 10 fF,
+and the minimum input and output delay is 0 ps. The chip must meet these budgets from
+its registers, clocked as described in Section 5, to the block's pins.
 
 .. table:: Table 12. Port budgets, func mode
 

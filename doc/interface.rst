@@ -143,16 +143,25 @@ the period that is left inside the block after the budget and the setup uncertai
    ===================  ========  ========  =======================  =============
 
 The input port registers sit at the outer end of the west channel beside their pins, and
-the output port registers at the outer end of the east one. rst_n and axi_aresetn are synchronous inputs of
-their clocks and are registered at their ports. The AXI slave takes the core reset from
-one register of rst_n on axi_aclk. The clk domain takes the AXI reset from the AXI
-slave's register of axi_aresetn, because the port's budget of 1,035 ps leaves too little
-of a 941 ps clk cycle for a capture on clk. In shift mode both clocks run at 10 ns.
-The tester drives scan_in and reads scan_out only while shifting, so in func mode the
-scan ports' setup is not timed (two false paths in the func-mode constraints) and their
-hold is; shift mode times both with the budgets of Table 3. make scan-isolation proves
-on the final netlists that in func mode no flop captures a scan input and that every
-scan output carries only a chain's last flop.
+the output port registers at the outer end of the east one. rst_n and axi_aresetn are
+synchronous inputs of their clocks. rst_n is registered at its port on clk. The AXI
+slave takes the core reset from one register of rst_n on axi_aclk and, for the readies
+of core accesses, also from rst_n as sampled at the same edge. axi_aresetn is not
+registered at its port. The AXI slave takes it directly as the synchronous reset of its
+flops and of its SCRATCH clock-gate enables, within the port's budget. The clk domain
+takes the AXI reset from the AXI slave's register of axi_aresetn, because the port's
+budget of 1,035 ps leaves too little of a 941 ps clk cycle for a capture on clk.
+
+In shift mode both clocks run at 10 ns. Func mode holds scan_en and test_mode low. Shift
+mode holds test_mode high and leaves scan_en free, so the paths from scan_en to the SE
+pins of the scan flops and to the test enables of the clock gates are timed for setup
+and hold at every corner against the 10 ns shift clock, with the budget of Table 3.
+test_mode is held in both modes, so its budget is not timed. The tester drives scan_in
+and reads scan_out only while shifting, so in func mode the scan ports' setup is not
+timed (two false paths in the func-mode constraints) and their hold is. Shift mode times
+both with the budgets of Table 3. make scan-isolation proves on the final netlists that
+in func mode no flop captures a scan input and that every scan output carries only a
+chain's last flop.
 Every partition port is registered at the partition boundary, so each path between a
 partition and the top runs from a flip-flop to a flip-flop across one boundary.
 
@@ -203,7 +212,10 @@ ignored.
    +----------------+------+----------------+------------------------------------------------------+
    | STATUS         | 0    | running        | the datapath accepts frames                          |
    +----------------+------+----------------+------------------------------------------------------+
-   | STATUS         | 1    | drained        | no frame is in flight                                |
+   | STATUS         | 1    | drained        | the datapath is stopped and no frame is in flight    |
+   |                |      |                | (Colac-CDEQ Specification, Section 7). It reads 0    |
+   |                |      |                | while the datapath runs, however long the input      |
+   |                |      |                | idles.                                               |
    +----------------+------+----------------+------------------------------------------------------+
    | STATUS         | 2    | busy           | a profile copy or swap is under way                  |
    +----------------+------+----------------+------------------------------------------------------+
@@ -211,13 +223,19 @@ ignored.
    +----------------+------+----------------+------------------------------------------------------+
    | STATUS         | 4    | active_bank    | 0 bank A, 1 bank B                                   |
    +----------------+------+----------------+------------------------------------------------------+
-   | STATUS         | 6:5  | active_profile | profile in the active bank                           |
+   | STATUS         | 6:5  | active_profile | profile in the active bank. active_bank and          |
+   |                |      |                | active_profile change when the first frame carrying  |
+   |                |      |                | the new bank is accepted, or, for a swap made while  |
+   |                |      |                | the datapath is stopped and drained, when the swap   |
+   |                |      |                | is made.                                             |
    +----------------+------+----------------+------------------------------------------------------+
    | STATUS         | 8    | bist_busy      | a BIST is running                                    |
    +----------------+------+----------------+------------------------------------------------------+
-   | STATUS         | 9    | bist_done      | the last BIST has finished on all 36 SRAMs           |
+   | STATUS         | 9    | bist_done      | the last BIST has finished on all 36 SRAMs. Cleared  |
+   |                |      |                | when a BIST starts.                                  |
    +----------------+------+----------------+------------------------------------------------------+
-   | STATUS         | 10   | bist_pass      | the last BIST passed on all 36 SRAMs                 |
+   | STATUS         | 10   | bist_pass      | the last BIST passed on all 36 SRAMs. Cleared when a |
+   |                |      |                | BIST starts.                                         |
    +----------------+------+----------------+------------------------------------------------------+
    | PROFILE_SELECT | 1:0  | profile        | profile to copy into the standby banks               |
    +----------------+------+----------------+------------------------------------------------------+
@@ -237,8 +255,10 @@ ignored.
    +----------------+------+----------------+------------------------------------------------------+
    | ERROR          | 3    | seg_odd        | in_seg_start on the first sample of an odd frame     |
    +----------------+------+----------------+------------------------------------------------------+
-   | ERROR          | 4    | short_prelude  | an accepted frame with in_prelude clear had f below  |
-   |                |      |                | 6                                                    |
+   | ERROR          | 4    | short_prelude  | the segment's first accepted frame with in_prelude   |
+   |                |      |                | clear had f below 6. Set at the first sample of that |
+   |                |      |                | frame, even if the frame is later discarded, so at   |
+   |                |      |                | most once per segment.                               |
    +----------------+------+----------------+------------------------------------------------------+
    | ERROR          | 5    | parity         | any parity error, set together with a PARITY_STATUS  |
    |                |      |                | bit                                                  |
@@ -321,7 +341,9 @@ The latency of an access with no other access or copy in the way is given in Tab
 axi_aclk cycles from the cycle in which s_axi_arvalid, or s_axi_awvalid and
 s_axi_wvalid, are first high to the cycle in which s_axi_rvalid or s_axi_bvalid rises.
 The figures were measured in RTL simulation at width 12. While the copy engine runs, a
-profile window read waits at most one axi_aclk cycle more.
+profile window read waits at most one axi_aclk cycle more. For a core access presented
+while the AXI slave sees rst_n low, the latency counts from the first cycle in which it
+sees rst_n high.
 
 .. table:: Table 8. AXI access latency
 
@@ -482,8 +504,9 @@ read of a word written in the same cycle returns the old data.
                            engine              bank. Frames carry a bank in their tag only
                                                after the copy into it is complete, and
                                                busy, which blocks the next copy, clears
-                                               only after every equalizer has moved to the
-                                               new bank. They never use one bank at once.
+                                               only after every equalizer has started a
+                                               frame accepted after the swap (Table 13).
+                                               They never use one bank at once.
    tap bank                AXI window and      The window is refused with SLVERR while
                            copy engine         busy is set.
    tap bank                datapath and AXI    As for the coefficient memories.
@@ -503,7 +526,13 @@ read of a word written in the same cycle returns the old data.
 7.2 Control requests
 --------------------
 
-The outcomes of control requests that meet are given in Table 13.
+The outcomes of control requests that meet are given in Table 13. A CTRL or
+PROFILE_SELECT write acts on the input stream at a fixed clk edge, counted from the
+axi_aclk edge of its handshake (s_axi_awready and s_axi_wready high with both valids).
+The new RUN value applies to the ``in_`` values sampled at the second clk edge after the
+handshake, a PROFILE_SELECT write answered OKAY sets busy for those sampled at the
+third, and s_axi_bvalid rises at the fourth. An in_seg_start or a pair boundary sampled
+earlier sees the old value.
 
 .. table:: Table 13. Control requests
 
@@ -518,9 +547,12 @@ The outcomes of control requests that meet are given in Table 13.
    +------------------------------------+----------------------------------------------------------+
    | PROFILE_SELECT while the datapath  | From the next frame with parity 0 after the copy, frames |
    | runs                               | carry the new bank. SWAP_PAIR reads the index of that    |
-   |                                    | pair, and busy clears when every partition's equalizer   |
-   |                                    | has started a frame with the new bank, and no sooner     |
-   |                                    | than 1,024 cycles after the swap.                        |
+   |                                    | pair, and busy clears once every partition's equalizer   |
+   |                                    | has started a frame accepted after the swap, no sooner   |
+   |                                    | than 1,024 cycles after the swap and no sooner than 192  |
+   |                                    | cycles after the last sample of that frame (Colac-CDEQ   |
+   |                                    | Specification, Section 8). If the datapath stops and     |
+   |                                    | drains first, busy clears then.                          |
    +------------------------------------+----------------------------------------------------------+
    | RUN cleared while a swap waits for | The datapath stops at the pair boundary, and the swap is |
    | a frame with parity 0              | made once it has drained. SWAP_PAIR reads 0.             |
@@ -533,7 +565,10 @@ The outcomes of control requests that meet are given in Table 13.
    |                                    | next in_seg_start, where the datapath starts.            |
    +------------------------------------+----------------------------------------------------------+
    | RUN cleared in mid-pair            | The datapath stops after the frame with parity 1 has     |
-   |                                    | been received. Later samples are dropped and counted.    |
+   |                                    | been received, or at an in_seg_start that cuts the pair  |
+   |                                    | short, which is also a pair boundary and still sets      |
+   |                                    | ERROR.seg_misaligned or ERROR.seg_odd. The samples from  |
+   |                                    | the boundary on are dropped and counted.                 |
    +------------------------------------+----------------------------------------------------------+
    | RUN cleared while the input is     | The datapath stops at once. The rest of the segment is   |
    | idle between two frame pairs       | dropped and counted, and the datapath starts again only  |
@@ -574,8 +609,11 @@ Table 14.
    rst_n         core access accepted by the AXI    SLVERR. A memory window write may or may
                  slave and not yet answered         not have taken effect, and core registers
                                                     return to their reset values.
-   rst_n         core access presented during the   Not accepted (ready low) until the AXI
-                 reset                              slave sees rst_n high, then served.
+   rst_n         core access presented during the   No ready for it rises at an axi_aclk edge
+                 reset                              at which the AXI slave sees rst_n low. It
+                                                    is accepted once the slave sees rst_n
+                                                    high, at the latency of Table 8, and
+                                                    answered OKAY.
    rst_n         access to an AXI-domain register   Served as usual. An unmapped address gets
                  or unmapped address                DECERR.
    rst_n         frames in flight                   Flushed. out_valid is low until a profile
@@ -584,9 +622,9 @@ Table 14.
                                                     and the standby bank holds a partial copy.
    rst_n         BIST                               Stopped. bist_busy and bist_done are clear
                                                     and the SRAM contents are undefined.
-   axi_aresetn   core access in flight              The clk-domain half completes the register
-                                                    or memory operation, so a write takes
-                                                    effect and read data are dropped. No
+   axi_aresetn   core access accepted by the AXI    A register or memory operation sent to the
+                 slave and not yet answered         clk domain completes there, so a write
+                                                    takes effect and read data are dropped. No
                                                     response is given.
    axi_aresetn   samples, copy, swap or BIST        Not affected.
    ============  =================================  ==========================================
@@ -604,10 +642,10 @@ The outcome of a request in the first cycle after a reset ends is given in Table
    rst_n        valid input sample             Taken by the input register. RUN is clear,
                                                so the sample is dropped and counted in
                                                DROP_COUNT.
-   rst_n        AXI access to a core resource  Accepted as soon as the AXI slave sees
-                                               rst_n high and answered OKAY. A read
-                                               returns the reset value. It never gets
-                                               SLVERR.
+   rst_n        AXI access to a core resource  Accepted once the AXI slave sees rst_n
+                                               high, at the latency of Table 8, and
+                                               answered OKAY. A read returns the reset
+                                               value. It never gets SLVERR.
    axi_aresetn  AXI access                     Accepted and answered by its own
                                                operation. No response of an access from
                                                before the reset is returned.
@@ -633,12 +671,14 @@ The outcomes for irregular segment starts and gaps are given in Table 16.
    |                                    | frames of the old segment give no valid output in any    |
    |                                    | case.                                                    |
    +------------------------------------+----------------------------------------------------------+
-   | in_seg_start while the datapath is | The sample is dropped and counted. The datapath starts   |
-   | stopped                            | at this sample if RUN and bank_valid are set and busy is |
-   |                                    | clear.                                                   |
+   | in_seg_start while the datapath is | The sample is dropped and counted unless the datapath    |
+   | stopped                            | starts at it, which it does if RUN and bank_valid are    |
+   |                                    | set and busy is clear. ERROR.seg_misaligned and          |
+   |                                    | ERROR.seg_odd are not set, because they are checked only |
+   |                                    | while the datapath runs.                                 |
    +------------------------------------+----------------------------------------------------------+
-   | prelude shorter than six frames    | ERROR.short_prelude is set. Frames with f below 6 are    |
-   |                                    | still not marked valid.                                  |
+   | prelude shorter than six frames    | ERROR.short_prelude is set as given in Table 5. Frames   |
+   |                                    | with f below 6 are still not marked valid.               |
    +------------------------------------+----------------------------------------------------------+
    | gaps in in_valid                   | The output samples equal those of the same stream        |
    |                                    | without gaps. Output frames stay 64 consecutive cycles   |
@@ -647,6 +687,9 @@ The outcomes for irregular segment starts and gaps are given in Table 16.
    | in_seg_start on a cycle with       | Ignored.                                                 |
    | in_valid low                       |                                                          |
    +------------------------------------+----------------------------------------------------------+
-   | ERR_INJECT slip set                | ERROR.fx_align or ERROR.ix_align is set, and the output  |
-   |                                    | samples are wrong while the slip lasts.                  |
+   | ERR_INJECT slip set                | A forward slip sets ERROR.fx_align and may set           |
+   |                                    | ERROR.ix_align too, and an inverse slip sets             |
+   |                                    | ERROR.ix_align. For each frame that met a slipped        |
+   |                                    | exchange, out_valid, out_seg_start and the output        |
+   |                                    | samples are free.                                        |
    +------------------------------------+----------------------------------------------------------+

@@ -404,14 +404,15 @@ synchronous clocks and no synchronizer sits between them.
                        (531.25 MHz, clk / 2)  cross-domain handshake
    ========  ========  =====================  ==================================
 
-Scan shift runs both clocks at 10 ns (100 MHz). The sign-off modes are func
-(scan_en = 0, test_mode = 0) and shift (scan_en = 1, test_mode = 1). Setup uncertainty
-is 28 ps and hold uncertainty 8 ps in both modes. Every flip-flop is on a scan chain,
-and every clock gate is an ICGx1_ASAP7_75t_R cell inside the wrapper cdeq_clock_gate,
-whose test enable is scan_en. At least the BIST engines and the wide configuration
-registers are clock-gated. The block has 28 scan chains. Chains 0 to 3 are in the top,
-and chain 4 + 6p + c is chain c of partition p. The width-12 partition of run
-part_place_04 has six chains of 1,269 and 1,270 flops.
+Scan shift runs both clocks at 10 ns (100 MHz). The sign-off modes are func, which holds
+scan_en and test_mode at 0, and shift, which holds test_mode at 1 and leaves scan_en
+free, so that the paths from scan_en are timed against the shift clock (Colac-CDEQ
+Interface, Section 3). Setup uncertainty is 28 ps and hold uncertainty 8 ps in both
+modes. Every flip-flop is on a scan chain, and every clock gate is an ICGx1_ASAP7_75t_R
+cell inside the wrapper cdeq_clock_gate, whose test enable is scan_en. At least the BIST
+engines and the wide configuration registers are clock-gated. The block has 28 scan
+chains. Chains 0 to 3 are in the top, and chain 4 + 6p + c is chain c of partition p.
+The width-12 partition of run part_place_04 has six chains of 1,269 and 1,270 flops.
 
 A request that crosses between the domains uses a four-phase level handshake (req,
 ack) between the AXI slave and the register block in the clk domain. The requester
@@ -427,17 +428,20 @@ least one axi_aclk cycle. Every flip-flop has a synchronous reset or none, and n
 flip-flop has an asynchronous reset, because no ASAP7 scan flop has one. Datapath units
 reset only their control state.
 
-Each reset is registered at its port and distributed as a pipelined reset that reaches
-every stage before the first data that follows it. The partitions receive rst_n from
-the top and register it again at their boundary. The logic behind each port therefore
+rst_n is registered at its port and distributed as a pipelined reset that reaches every
+stage before the first data that follows it. The partitions receive rst_n from the top
+and register it again at their boundary. axi_aresetn is not registered at its port. The
+AXI slave takes it directly as the synchronous reset of its flops and of its SCRATCH
+clock-gate enables, within the port's budget. The logic behind each port therefore
 leaves reset in time to take a transfer in the first cycle after the reset is released.
 Because the reset front travels down the pipeline beside the data, output samples that
 are already past it keep leaving, with their correct values, for at most 16 cycles after
 rst_n falls.
 
 Each domain also sees the other domain's reset. The AXI slave sees the core reset
-through one register of rst_n clocked by axi_aclk. The clk domain sees the AXI reset
-through the AXI slave's own register of axi_aresetn rather than a register of the port,
+through one register of rst_n clocked by axi_aclk, and it also takes rst_n as sampled at
+the same edge into the readies of core accesses. The clk domain sees the AXI reset
+through the AXI slave's register of axi_aresetn, the only register of that reset,
 because axi_aresetn carries the AXI4-Lite input budget of 1,035 ps, which a capture on
 a 941 ps clk edge cannot meet.
 
@@ -456,12 +460,17 @@ are listed in Colac-CDEQ Interface, Section 7.
                  AXI half of a request in flight              copy engine, BIST
    ============  ===========================================  =========================
 
-While the core is in reset, the AXI slave holds ready low for accesses to core
-resources and serves its own registers. A core access that the AXI slave had accepted
-when it sees the core reset ends with SLVERR. A core access in flight when the clk
-domain sees an AXI reset completes its register or memory operation but returns no
-acknowledge, so it cannot answer a later access. After a core reset, out_valid stays
-low until software selects a profile and sets RUN again.
+While the core is in reset, the AXI slave holds ready low for accesses to core resources
+and serves its own registers. Because it computes those readies from rst_n as sampled at
+the same axi_aclk edge as well as from its register of rst_n, no ready for a core access
+rises at an edge at which it sees the core reset. A core access presented during the
+reset is accepted once the slave sees rst_n high, at the latency of Colac-CDEQ
+Interface, Table 8, and answered OKAY. A core access that the AXI slave had accepted
+when it sees the core reset ends with SLVERR. A core access that the AXI slave has
+accepted and not yet answered when the clk domain sees an AXI reset completes its
+register or memory operation but returns no acknowledge, so it cannot answer a later
+access. After a core reset, out_valid stays low until software selects a profile and
+sets RUN again.
 
 7 Run control
 =============
@@ -473,10 +482,14 @@ counted in DROP_COUNT. A segment that is under way when RUN is set is therefore 
 joined in the middle.
 
 The datapath stops at a frame-pair boundary at which RUN reads 0. A boundary is reached
-once a frame with parity 1 has been received, and the stream stays at that boundary
-while the input is idle before the next pair, so RUN cleared during such a gap stops the
-datapath at once. The rest of that segment is then dropped and counted, and the datapath
-starts again only at the next in_seg_start after RUN has been set again.
+once a frame with parity 1 has been received, and at each in_seg_start, including one
+that cuts a pair short (in mid-frame or on the first sample of an odd frame). With RUN
+clear at an in_seg_start that cuts a pair short, the datapath stops there and drops and
+counts the new segment, and ERROR.seg_misaligned or ERROR.seg_odd is still set for that
+start. The stream stays at a boundary while the input is idle before the next pair, so
+RUN cleared during such a gap stops the datapath at once. The rest of that segment is
+then dropped and counted, and the datapath starts again only at the next in_seg_start
+after RUN has been set again.
 
 The frames already accepted flow out. STATUS.drained is set DRAIN_CYCLES = 1,024 cycles
 after the last accepted sample, which is more than the 376 cycles that the last output
@@ -499,9 +512,10 @@ bank over its configuration bus with the taps K = 64q to 64q + 63::
 
    t11 = sat11(rnd(t16, 5))
 
-The copy takes 776 clk cycles (run power_01). It reads the profile memory in every second cycle, so a
-profile window access finds a free cycle in between. When the copy is complete, the
-banks are swapped by one of these rules:
+With the datapath stopped and drained, busy clears 776 clk cycles after s_axi_bvalid of
+the PROFILE_SELECT write rises (RTL simulation at width 12). The copy reads the profile
+memory in every second cycle, so a profile window access finds a free cycle in between.
+When the copy is complete, the banks are swapped by one of these rules:
 
 - If the datapath is stopped and drained, the swap is immediate. The standby bank
   becomes active, bank_valid is set, busy clears and SWAP_PAIR reads 0.
@@ -509,10 +523,20 @@ banks are swapped by one of these rules:
   carries the new bank in its tag, so no frame pair mixes two profiles and the swap
   falls on the same pair in all four partitions. SWAP_PAIR takes the value of
   PAIR_COUNT when the first frame carrying the new bank is accepted, which is the index
-  of the first pair equalized with the new bank. Busy clears once every partition
-  reports that its equalizer has started a frame with the new bank, and no sooner than
-  1,024 cycles after the swap. The partitions' reports return to bank A on a core
-  reset, so the hold time keeps a stale report from ending busy early.
+  of the first pair equalized with the new bank. Busy clears once three conditions hold:
+  1,024 cycles have passed since the swap, a frame accepted after the swap has received
+  its last sample at the input and 192 further cycles have passed, and every partition
+  reports that its equalizer has started a frame with the new bank. The reports are
+  levels that keep the bank of the last frame equalized, so after a core reset (bank A)
+  or swaps made while stopped they can name the new bank before any frame carries it.
+  Frames accepted after the swap carry the new bank, and a frame's bank reaches the
+  reports 151 cycles after its last sample (bench runs workload and switch), because the
+  datapath has no stall after the input. The frame of the second condition is the swap
+  frame, or the first later frame that is completed if an in_seg_start discards it. Gaps
+  in in_valid therefore only delay the clear. A swap frame sent without gaps ends 64
+  cycles after the swap, so the 1,024-cycle hold decides the clear there. If the
+  datapath stops and drains first, busy clears then. Otherwise it stays set until a
+  frame accepted after the swap has been completed.
 - If the datapath stops before such a frame, the swap is made once it has drained, as
   for a stopped datapath.
 
@@ -576,6 +600,8 @@ An engine takes 10N + 2 cycles on a single-port memory of N words and 6N + 2 cyc
 a register file, whose read and write ports work in the same cycle. The durations are
 given in Table 13. A partition's BIST ends 772 cycles after its cfg_bist_start, set by
 its 128x64 register files, and the block's BIST is set by the profile memories.
+STATUS.bist_done is set 2,562 clk cycles after s_axi_bvalid of the BIST_CTRL write rises
+(RTL simulation at width 12).
 
 .. table:: Table 13. BIST duration per engine
 
