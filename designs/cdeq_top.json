@@ -86,7 +86,8 @@
       "+test=axi_errors",
       "+test=parity",
       "+test=align",
-      "+test=bist"
+      "+test=bist",
+      "+test=swap_busy"
     ]
   },
   "spec": "doc/specification.rst",
