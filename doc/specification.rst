@@ -1247,8 +1247,8 @@ switch run.
 ======================
 
 The checks that have been run are listed in Table 22. The bench runs are workload,
-segments, gaps, runbit, switch, reset_core, reset_axi, axi_errors, parity, align and
-bist, each at both levels. The misses, each with its figure, are kept in the sign-off
+segments, gaps, runbit, switch, reset_core, reset_axi, axi_errors, parity, align, bist
+and swap_busy, each at both levels. The misses, each with its figure, are kept in the sign-off
 configuration's pending list.
 
 .. table:: Table 22. Checks run
