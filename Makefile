@@ -132,11 +132,15 @@ checksums:
 	mv build/checksums.txt.tmp build/checksums.txt
 	cat build/checksums.txt
 
+# RECORD=--record writes each level's figures into runs/signoff.csv, which
+# the record check compares with every later run.
+RECORD ?=
+
 signoff-part: build/part/final.gds $(PART_VIEWS)
-	$(SIGNOFF) run signoff/cdeq_part.toml -j $(PART_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cdeq_part.toml -j $(PART_SIGNOFF_JOBS) $(RECORD)
 
 signoff-top: build/top/final.gds signoff-part
-	$(SIGNOFF) run signoff/cdeq_top.toml -j $(TOP_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cdeq_top.toml -j $(TOP_SIGNOFF_JOBS) $(RECORD)
 
 # Setup at SS and hold at FF across the hierarchy, in both modes, on the
 # netlists and parasitics that the sign-off runs wrote. The reports depend on
