@@ -414,7 +414,8 @@ the test or run that is to cover each.
    * - E11
      - fault
      - Run power_01 had no record, and runs/signoff.csv held older figures.
-     - Fixed: runs/power_01.rst, and runs/signoff.csv from run clean_07.
+     - Fixed: runs/power_01.rst, and runs/signoff.csv written by the sign-off's --record
+       in run clean_08.
      - the sign-off's record check
    * - E12
      - fault

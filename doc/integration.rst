@@ -166,21 +166,21 @@ profile with all four partitions busy. The SRAMs are counted at the kit Liberty'
 power plus the specification's 1.2 mW for each 32x46, 2.0 mW for each 128x64 or
 64x64 and 1.5 mW for each 256x32 memory, so the memories' share is pessimistic. The
 latest figures are given in Table 6, each with its run. They come from the one-command
-run clean_07 (both sign-off runs and checks/ir_sum.py on them).
+run clean_08 (both sign-off runs and checks/ir_sum.py on them).
 
 .. table:: Table 6. Power and static IR drop at peak load, SS corner, 0.63 V
 
    ==================================================  ==============  =======================
    Quantity                                            Figure          Run
    ==================================================  ==============  =======================
-   block power at peak workload (mW)                   347.2           clean_07
-   one partition at peak workload (mW)                 80.1            clean_07
-   current in each rail (A)                            0.551           clean_07
-   top drop on VDD, share 2.0% (%)                     0.984           clean_07
-   top drop on VSS, share 2.0% (%)                     1.126           clean_07
-   partition drop on VDD, share 0.4% (%)               0.329           clean_07
-   partition drop on VSS, share 0.4% (%)               0.376           clean_07
-   both levels at 1.25 times peak power, limit 3% (%)  1.88            clean_07, ir_sum
+   block power at peak workload (mW)                   347.2           clean_08
+   one partition at peak workload (mW)                 80.1            clean_08
+   current in each rail (A)                            0.551           clean_08
+   top drop on VDD, share 2.0% (%)                     0.985           clean_08
+   top drop on VSS, share 2.0% (%)                     1.126           clean_08
+   partition drop on VDD, share 0.4% (%)               0.329           clean_08
+   partition drop on VSS, share 0.4% (%)               0.376           clean_08
+   both levels at 1.25 times peak power, limit 3% (%)  1.88            clean_08, ir_sum
    ==================================================  ==============  =======================
 
 The drop limit of 3% per rail at 1.25 times peak power is 2.4% at peak power, because
@@ -225,25 +225,25 @@ its notch, so that the pin sees about 20 ps of slew at TT (run top_route_07); th
 partitions' timing views give a clock-to-output that does not follow the slew at
 that pin.
 The core clock reaches the top's registers 525 ps after its pin at SS on average (run
-clean_07). The chip's tree sees the mean insertion delays of Table 8, with the range
+clean_08). The chip's tree sees the mean insertion delays of Table 8, with the range
 over every register and memory clock pin of the flat design, the partitions' included,
 from the hand-off timing reports of the same run (build/handoff/timing/insertion.txt,
 with the sign-off's derates).
 
-.. table:: Table 8. Insertion delay, run clean_07
+.. table:: Table 8. Insertion delay, run clean_08
 
    ========  ======  ===========================  ==========================
    Clock     Corner  Mean at the top's registers  Range over every clock pin
    ========  ======  ===========================  ==========================
-   clk       SS      525.1 ps                     429.1 to 667.7 ps
-   clk       TT      396.8 ps                     321.2 to 504.3 ps
-   clk       FF      325.3 ps                     261.8 to 412.9 ps
-   axi_aclk  SS      556.5 ps                     505.3 to 667.0 ps
-   axi_aclk  TT      419.7 ps                     381.7 to 510.5 ps
-   axi_aclk  FF      344.1 ps                     313.7 to 422.6 ps
+   clk       SS      525.4 ps                     431.4 to 669.8 ps
+   clk       TT      397.6 ps                     322.8 to 505.8 ps
+   clk       FF      326.2 ps                     262.1 to 414.5 ps
+   axi_aclk  SS      555.2 ps                     502.7 to 681.0 ps
+   axi_aclk  TT      415.7 ps                     377.0 to 520.2 ps
+   axi_aclk  FF      338.7 ps                     307.9 to 429.7 ps
    ========  ======  ===========================  ==========================
 
-The core clock's range covers 32,828 pins and the AXI clock's 126.
+The core clock's range covers 32,838 pins and the AXI clock's 126.
 
 The port budgets of Section 9 count from the mean clock arrival at the block's
 registers, not from the clock pin. They assume that the chip's registers that face the
@@ -331,8 +331,8 @@ come from the scan flush of the final netlists (Colac-CDEQ Specification, Table 
    =================  ====================  ==================  ======================
    Chains             Bits                  Flops per chain     Clock
    =================  ====================  ==================  ======================
-   top 0 to 2         scan_in[0] to [2]     599 to 600          clk
-   top 3              scan_in[3]            599 to 600,         clk, then axi_aclk
+   top 0 to 2         scan_in[0] to [2]     601 to 602          clk
+   top 3              scan_in[3]            602,                clk, then axi_aclk
                                             plus one lockup     after scan_lockup_3
                                             latch
    partition p,       scan_in[4 + 6p + c]   1,269 to 1,270      clk
@@ -456,7 +456,7 @@ slack, the total negative slack and the failing endpoints of every clock group, 
 the worst paths of each group, the clock latency at the registers and the parasitic
 annotation. The latest worst slack of each scope, over both clock groups, is given in
 Table 13, from ``make handoff`` on the netlists and extractions of the sign-off runs of
-run clean_07.
+run clean_08.
 
 .. table:: Table 13. Worst slack (ps)
 
@@ -464,17 +464,17 @@ run clean_07.
    Scope  Mode   Setup SS  Hold SS  Hold TT  Hold FF
    =====  =====  ========  =======  =======  =======
    part   func   +14.1     +13.8    +14.7    +9.8
-   part   shift  +9,073.1  +14.4    +15.2    +10.1
-   top    func   +6.9      +14.0    +15.9    +10.2
-   top    shift  +4,744.5  +20.7    +17.5    +10.2
-   flat   func   +6.9      +4.8     +8.2     +6.1
-   flat   shift  +4,744.5  +8.0     +8.3     +5.6
+   part   shift  +8,714.8  +13.8    +14.7    +9.8
+   top    func   +7.6      +23.1    +16.2    +8.2
+   top    shift  +4,837.0  +23.1    +16.2    +8.2
+   flat   func   +7.6      +6.6     +5.7     +1.7
+   flat   shift  +4,837.0  +6.6     +5.7     +1.7
    =====  =====  ========  =======  =======  =======
 
 On the paths through the partitions' outputs (group part_outputs), the top alone, with
-the partition's early view for hold, reads hold at +43.4, +22.1 and +10.5 ps at SS, TT
-and FF, and flat timing +47.9, +24.5 and +11.6 ps. Setup there reads +67.2 ps in the top
-alone and +60.8 ps flat.
+the partition's early view for hold, reads hold at +39.6, +21.5 and +10.3 ps at SS, TT
+and FF, and flat timing +44.5, +24.2 and +11.3 ps. Setup there reads +110.1 ps in the top
+alone and +103.9 ps flat.
 
 Flat timing is the reference for the chip. The top alone leaves out the paths inside
 the partitions, and its view of a partition's pins comes from a timing model. Note
@@ -557,9 +557,9 @@ project standing in. They are listed in Table 15.
    ========================  =========================================  =======================================
 
 The other open items are the rows of signoff/pending, each with its figure, from the
-top's full sign-off in run clean_07 (verdict SIGNOFF OPEN with only the 'tool:' groups
-open). The clock-pin slew at TT is met (48.5 ps against 60 ps). Hold at FF is met by
-+10.2 ps in the top alone and by +6.1 ps flat.
+top's full sign-off in run clean_08 (verdict SIGNOFF OPEN with only the 'tool:' groups
+open). The clock-pin slew at TT is met (41.1 ps against 60 ps). Hold at FF is met by
++8.2 ps in the top alone and by +1.7 ps flat.
 
 These limits are known besides the open items:
 

@@ -1256,25 +1256,26 @@ configuration's pending list.
    ===================  ==========================================  ==================================================
    Check                Command                                     Result
    ===================  ==========================================  ==================================================
-   full sign-off        signoff run, each level, within             partition SIGNOFF PASS, 29 checks passed; top
-                        make -j 2 signoff (run clean_06)            SIGNOFF OPEN, 27 passed, open only the three
+   full sign-off        signoff run, each level, within             partition SIGNOFF PASS, 28 checks passed; top
+                        make -j 2 signoff (run clean_08)            SIGNOFF OPEN, 26 passed, open only the three
                                                                     'tool:' groups
-   bench                within the sign-off runs                    top 15 of 15 items, partition 14 of 14
-   gate-level bench     within the sign-off runs (gatesim)          22 of 22 at each level, synthesized and final
+   bench                within the sign-off runs                    top 16 of 16 items, partition 15 of 15
+   gate-level bench     within the sign-off runs (gatesim)          24 of 24 at each level, synthesized and final
                                                                     netlists, BIST clean and with a faulty memory
    coverage             within the sign-off runs                    partition 99.7% of lines, 98.0% of branches;
                                                                     top 99.6% and 98.4%
-   mutants              within the sign-off runs                    96.7% and 90.0% caught at each level
-   flat timing          scripts/flat_timing.tcl                     func setup +7.2 ps at SS, func hold +2.6 ps and
-                                                                    shift hold +2.3 ps at FF (run clean_06)
+   mutants              within the sign-off runs                    partition 96.7% and 90.0% caught, top 93.3%
+                                                                    and 90.0% (survivors in run verify_03)
+   flat timing          scripts/flat_timing.tcl                     func setup +7.6 ps at SS, func hold +1.7 ps and
+                                                                    shift hold +1.7 ps at FF (run clean_08)
    scan flush           tb/scan on the final netlists               6 partition chains of 1,269 to 1,270 flops, 4 top
-                                                                    chains of 599 to 600 and the 24 partition chains
+                                                                    chains of 601 to 602 and the 24 partition chains
                                                                     through the top pass; fails on a crossed stitch
    four-state reset     checks/xprop.py                             no control output unknown after reset, 2,021
                                                                     cycles; fails with one reset removed
-   utilization          checks/utilization.tcl                      53.2% over the L on the final partition
-                                                                    (run clean_06)
-   SLVT share           checks/slvt.py                              partition 9.1%, top 5.0% of the final cells
+   utilization          checks/utilization.tcl                      53.3% over the L on the final partition
+                                                                    (run clean_08)
+   SLVT share           checks/slvt.py                              partition 9.1%, top 5.4% of the final cells
    exchange latency     checks/exchange_latency.py                  4 to 5 cycles each way in the final netlists
    IR-drop sum          checks/ir_sum.py                            1.88% at 1.25 times peak power, limit 3%
    floorplan            scripts/check_floorplan.tcl                 pass on the placed partition and top
@@ -1282,7 +1283,7 @@ configuration's pending list.
                                                                     reach only SI pins and partition scan inputs,
                                                                     and every scan output comes from a scan flop
                                                                     or a partition's scan output (final netlists
-                                                                    of run clean_06); fails on a scan input into a
+                                                                    of run clean_08); fails on a scan input into a
                                                                     gate, an inverted SE or a gate ahead of a scan
                                                                     output
    view rewrite         scripts/view_min_arcs.py (view-arcs-fault)  lowers a fixture's clock-to-output tables by its

@@ -88,3 +88,7 @@ part-route-11,part,routing,12,,,151.20,,14.1,0.0,3.8,0,0,clean_07
 part-eco-11,part,eco,12,53586,7762,151.20,,14.1,0.0,9.8,,0,clean_07
 top-route-13,top,routing,12,,,312.12,,-6.6,,-6.5,0,0,clean_07
 top-eco-15,top,eco,12,15122,,312.12,,6.9,0.0,10.2,,0,clean_07
+part-route-12,part,routing,12,,,151.20,,14.1,0.0,3.8,0,0,clean_08
+part-eco-12,part,eco,12,53586,7762,151.20,,14.1,0.0,9.8,,0,clean_08
+top-route-14,top,routing,12,,,312.12,,-23.3,-38.3,-13.4,0,0,clean_08
+top-eco-16,top,eco,12,14962,,312.12,,7.6,0.0,8.2,,0,clean_08

@@ -10,34 +10,42 @@ memories. The design is in ASAP7 with 36 SRAMs. doc/specification.rst describes 
 doc/interface.rst gives every port and register, and doc/design_review.rst keeps the
 review findings with the tests that cover them.
 
-![Routed top (run clean_07) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
+![Routed top (run clean_08) with the routed partition drawn into its four copies: memories in orange, logic by unit, fill and buffers in grey](runs/top_final.png)
 
-The picture shows the whole routed top of run clean_07, with that run's partition drawn
+The picture shows the whole routed top of run clean_08, with that run's partition drawn
 into each copy.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the commit whose message names it. It hands the block over from run
-clean_07: one `make -j 2 signoff` from a fresh clone of commit f548a13 with an empty
-build folder, which built both levels, ran both sign-offs, flat timing, every check and
-`make handoff`, and ended by itself with exit status 0 in 2 hours 34 minutes (see
-runs/clean_07.rst, which also gives the MD5 of every stage's output at both levels).
-The partition is signed off (SIGNOFF PASS). The top's verdict is SIGNOFF OPEN with only
-its three 'tool:' groups open, so the design as a whole is not signed off. Against
-release 1.2 the flow repeats: the two stages that had written other databases from
-equal inputs, the top's clock tree and the partition's cell mirroring, now repeat
-(run repeat_01), and a second run of the top from the same partition databases (run
-clean_07b, with the partition's ECO, final stage and views) gave equal checksums for
-every stage's output of both levels through GDS. Each level's timing view is now handed over as an
-early and a late model at SS, TT and FF (doc/integration.rst, Section 11).
-`make handoff` builds the views for integration. Release 1.2 (commit 70c71b6, run
-clean_06), Release 1.1 (commit a461723, run clean_03) and Release 1.0 (commit 8eaf2e4)
-came before it.
+Release 1.4 is the commit whose message names it. It mends two faults of release 1.3
+at the ports and times scan_en in shift mode, and hands the block over from run
+clean_08 (runs/clean_08.rst). The top's RTL changed in two places. After a swap taken
+while the datapath runs, busy now also waits until a frame accepted after the swap has
+ended at the input and reached the equalizers, so a swap frame that arrives with gaps
+no longer lets busy clear early. The AXI slave no longer raises a ready for a core
+access at the edge at which it first sees the core reset. The bench runs swap_busy and
+reset_core fail on release 1.3 and pass on this RTL. The shift mode of both levels now
+leaves scan_en free, so its paths to every scan flop and clock-gate test enable are
+timed at every corner. The partition's RTL and the flow are unchanged, and the
+partition's databases, views and GDS equal release 1.3's, stage by stage.
+
+Run clean_08 built both levels from a fresh clone of commit f9cc75a, the commit that
+changed the RTL and the SDC. Both sign-offs, every check and `make handoff` then ran on
+those databases at commit 64e89d7, whose later changes touch only the bench, the
+documents, the run records and the Makefile's RECORD switch, so no layout stage's input
+differs. The partition is signed off (SIGNOFF PASS). The top's verdict is SIGNOFF OPEN
+with only its three 'tool:' groups open, so the design as a whole is not signed off.
+Release 1.3 (commit f3dc8ed, run clean_07), Release 1.2 (commit 70c71b6, run clean_06),
+Release 1.1 (commit a461723, run clean_03) and Release 1.0 (commit 8eaf2e4) came
+before it.
 
 ## RTL freeze
 
-The RTL is frozen at commit 62f1631 (TRANSFORM_WIDTH = 12); no file under rtl/ has
-changed since. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 62f1631 (TRANSFORM_WIDTH = 12). Commit f9cc75a changed
+four files of the top (cdeq_config, cdeq_input, cdeq_top and cdeq_axi_slave) for the
+two faults that the bench runs swap_busy and reset_core show on the earlier RTL; the
+partition's RTL has not changed since 62f1631. Later RTL changes need a reason from a
+report, a review or a failing test.
 The outline that 54% utilization over the L gives on the placed, scan-inserted and
 hold-fixed partition (run part-cts-04, 54.1%) is the locked die-area goal:
 
@@ -52,7 +60,7 @@ hold-fixed partition (run part-cts-04, 54.1%) is the locked die-area goal:
 
 ## Targets and results
 
-The table compares the specification's targets with run clean_07 (see Release 1.3):
+The table compares the specification's targets with run clean_08 (see Release 1.4):
 the partition's sign-off, whose verdict is SIGNOFF PASS, the top's sign-off, and the
 flat timing, hand-off reports and own checks on the same databases. runs/signoff.csv and
 runs/runs.csv hold the figures, and runs/*.rst the records. SRAM paths and power rest on
@@ -60,49 +68,48 @@ typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +14.1 ps; top +6.9 ps, output budgets +24.2 ps | clean_07 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | partition +13.7 / +14.8 / +9.8 ps; top +14.0 / +15.9 / +10.2 ps | clean_07 |
-| Flat timing | setup at SS and hold at every corner across both levels | func SS setup +6.9 ps; func hold +4.8 / +8.2 / +6.1 ps at SS / TT / FF; shift hold +8.0 / +8.3 / +5.6 ps; shift SS setup +4,744.5 ps | hand-off reports and scripts/flat_timing.tcl in clean_07 |
-| Partition outputs | the top's view agrees with flat timing | hold at SS through the partitions' outputs +43.4 ps in the top alone (early view), +47.9 ps flat | hand-off reports in clean_07 |
-| Throughput | 64 cycles per 128-sample frame | 64 (latency 568 cycles) | clean_07 bench |
-| Partition cells | about 27,000, ceiling 54,000 | 49,141 synthesized, 53,586 placed after the ECO | synth_01, clean_07 |
-| Top cells | about 16,000 | 9,845 synthesized, 15,122 placed | synth_01, clean_07 |
-| Partition utilization | 54% over the L | 53.3% after the ECO (side 151.20 um) | checks/utilization.tcl in clean_07 |
-| Channels | at most 10 um | 9.72 um (die 312.12 um) | scripts/check_floorplan.tcl in clean_07 |
-| SLVT share | at most 32% of cells | partition 9.1%, top 4.8% | checks/slvt.py in clean_07 |
-| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py in clean_07 |
-| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,865 flops on 28 chains with the four copies; every chain flushed | tb/scan in clean_07 |
+| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | partition +14.1 ps; top +7.6 ps, output budgets +23.9 ps | clean_08 |
+| Hold | 8 ps uncertainty, at SS, TT and FF, in func and shift | partition +13.7 / +14.8 / +9.8 ps; top +23.1 / +16.5 / +8.2 ps | clean_08 |
+| Flat timing | setup at SS and hold at every corner across both levels | func SS setup +7.6 ps; func hold +6.6 / +5.7 / +1.7 ps at SS / TT / FF; shift hold +6.6 / +5.7 / +1.7 ps; shift SS setup +4,837.0 ps | hand-off reports and scripts/flat_timing.tcl in clean_08 |
+| Partition outputs | the top's view agrees with flat timing | hold at SS through the partitions' outputs +39.6 ps in the top alone (early view), +44.5 ps flat | hand-off reports in clean_08 |
+| Throughput | 64 cycles per 128-sample frame | 64 (latency 568 cycles) | clean_08 bench |
+| Partition cells | about 27,000, ceiling 54,000 | 49,141 synthesized, 53,586 placed after the ECO | synth_01, clean_08 |
+| Top cells | about 16,000 | 9,892 synthesized, 14,962 placed | clean_08 |
+| Partition utilization | 54% over the L | 53.3% after the ECO (side 151.20 um) | checks/utilization.tcl in clean_08 |
+| Channels | at most 10 um | 9.72 um (die 312.12 um) | scripts/check_floorplan.tcl in clean_08 |
+| SLVT share | at most 32% of cells | partition 9.1%, top 5.4% | checks/slvt.py in clean_08 |
+| Exchange latency | at most 5 cycles each way | 4 to 5 cycles each way | checks/exchange_latency.py in clean_08 |
+| Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,875 flops on 28 chains with the four copies; every chain flushed | tb/scan in clean_08 |
 | Equalization | profile of largest dispersion | -23.9 dB against an ideal compensator at 420 ps/nm | model study |
-| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | clean_07 |
-| Mutants | 85% of 30 and 70% of 20 in control | 96.7% and 90.0% at both levels; six survivors, none reachable | clean_07, verify_02 |
-| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.984% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | clean_07; checks/ir_sum.py |
-| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 48.5 ps (profile_wdata[16]) | clean_07 |
-| Port skew | 47 ps (5% of the period) | partition 14.1 ps; top 11.0 ps (clk), 69.1 ps (axi_aclk, limit 94 ps) | clean_07 |
-| Power | 295 mW at the peak workload (Section 12.7) | partition 80.1 mW; block 347.2 mW (not met) | clean_07 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, only the three 'tool:' groups open | clean_07 |
+| Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | clean_08 |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 96.7% and 90.0%; top 93.3% and 90.0%; seven survivors, none reached by the traces of verify_02 and verify_03 | clean_08, verify_02, verify_03 |
+| Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.985% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | clean_08; checks/ir_sum.py |
+| Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 41.1 ps (profile_wdata[7]) | clean_08 |
+| Port skew | 47 ps (5% of the period) | func: partition 14.1 ps; top 15.4 ps (clk), 83.5 ps (axi_aclk, limit 94 ps); shift (limit 500 ps): partition 29.1 ps, top 97.9 ps | clean_08 |
+| Power | 295 mW at the peak workload (Section 12.7) | partition 80.1 mW; block 347.2 mW (not met) | clean_08 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN, only the three 'tool:' groups open | clean_08 |
 
 ## Status
 
 The design is not signed off: the partition is, and the top has nothing open but its
-'tool:' rows. The table's figures and the closed items come from run clean_07 (flow of
-commit f548a13); each open item names its own run.
+'tool:' rows. The table's figures and the closed items come from run clean_08 (layout of
+commit f9cc75a, sign-offs and checks at commit 64e89d7); each open item names its own
+run.
 
-Closed: the specification and bit-exact model, the full RTL of both levels at width 12
-(frozen), the self-checking testbench with eleven runs that pass at both levels, SDC for
-the func and shift modes of both levels, and the flow from RTL to GDS at both levels,
-ECO stages included. One `make -j 2 signoff` from a fresh clone (run clean_07) built
-both levels, ran both sign-offs, every check and the hand-off in 2 hours 34 minutes:
-the partition to SIGNOFF PASS in 1 hour 34 minutes (routing without violation, two ECO
-rounds), the top routed without violation, its ECO stage ended by itself after three
-rounds, and its sign-off passed every group but the three 'tool:' ones: setup, hold and
-every port budget at every corner, clock-pin and signal slew, port skew, no short, no
-routing rule violation, LVS, the gate-level bench, and its grid within its share of the
-drop budget. Flat timing, the hand-off reports of every scope, mode and corner, the scan
-flush of all 28 chains, the scan isolation proof, every own check and every fault case
-passed on these databases. Run clean_07b repeated every database, view, netlist,
-extraction and GDS of both levels from the partition's routing on (39 of 39 checksums
-equal). CI runs `make -j 8 check` in about 10 minutes
-(10 to 15 minutes on clean clones of commits f548a13 and 889c25a).
+Closed: the specification and bit-exact model, the full RTL of both levels at width 12,
+the self-checking testbench with twelve runs that pass at both levels, SDC for the func
+and shift modes of both levels (shift mode times scan_en), and the flow from RTL to GDS
+at both levels, ECO stages included. In run clean_08 the partition's stages repeated
+release 1.3's databases, views, netlist, extraction and GDS (26 of 26 checksums equal),
+and the partition's sign-off gave SIGNOFF PASS. The top routed without violation, its
+ECO stage ended by itself after two routed rounds, and its sign-off passed every group
+but the three 'tool:' ones: setup, hold and every port budget at every corner in both
+modes, clock-pin and signal slew, port skew, no short, no routing rule violation, LVS,
+the gate-level bench, and its grid within its share of the drop budget. Flat timing, the
+hand-off reports of every scope, mode and corner, the scan flush of all 28 chains, the
+scan isolation proof, every own check and every fault case passed on these databases.
+CI runs `make -j 8 check` in 10 to 15 minutes (15 minutes on a clean clone of commit
+64e89d7 beside a sign-off run).
 
 Open:
 
@@ -111,31 +118,32 @@ Open:
   access and estimates the block at about 317 mW on the kit's memory views, short of the
   target, because the 32x46 memory model's bench checks need a clock edge after every
   access (run power_01). Its review (Colac-CDEQ Design Review, Section 5) left the gate's
-  hold and setup cost at the memories open. No RTL has changed yet.
-- The top's DRC deck ran on 205 of the die's 1,024 windows in the sign-off, and on
-  four other draws of 205 in which every judged marker lies on a nested memory pin (runs
-  top_drc_seed1 to 4); the partition's on 52 of 256 in each sign-off run and on four other draws
-  of 52 (runs part_drc_seed1 to 4, all passing).
+  hold and setup cost at the memories open. The gating is not implemented.
+- The top's DRC deck ran on 205 of the die's 1,024 windows in the sign-off of run
+  clean_08. Four other draws of 205 ran on run clean_07's top, in which every judged
+  marker lies on a nested memory pin (runs top_drc_seed1 to 4), and none on clean_08's.
+  The partition's deck ran on 52 of 256 in each sign-off run and on four other draws of
+  52 (runs part_drc_seed1 to 4, all passing) of the partition that clean_08 repeated.
 - The stepped ECO route gains only where its first pass leaves fewer than the router's
-  100 violations; in the top's first round of clean_07 (471 violations after the first
-  pass) routing took four passes.
+  100 violations; in the top's first round of clean_08 (785 violations after the first
+  pass) routing took three passes and 31 minutes.
 - repair_timing's own last hold figure is not the extraction's, and the ECO's slew repair
   uses repair_design, which reads no extraction (EST-0027): the top's final stage swaps
-  the drivers still over their limit to SLVT without new routing (one in run clean_07);
-  a driver that is already SLVT would stay over its limit.
+  the drivers still over their limit to SLVT without new routing (none in run clean_08,
+  one in clean_07); a driver that is already SLVT would stay over its limit.
 - The block's own sign-off reads one partition view a corner, the late one at SS, so its
   hold at SS on the partitions' outputs is read at their longest arrival; the hand-off
-  reports read the early view for hold (+43.4 ps, flat +47.9 ps).
+  reports read the early view for hold (+39.6 ps, flat +44.5 ps, run clean_08).
 
 Known tool limits: the sign-off's placement and macro-overlap checks take each partition's
 whole bounding box as occupied, because the kit's technology LEF has no OVERLAP layer, so
-the hub's cells in the notches read as overlaps (1,171 and 87,238 in run clean_07).
+the hub's cells in the notches read as overlaps (1,215 and 87,310 in run clean_08).
 scripts/check_top_placement.tcl stands in for both. The top's DRC draws the memories
 inside the partitions as empty cells, without their LEF pins, so the partition's via pads
 on those pins read as 2,916 M4 width and 20 M4 spacing markers; scripts/check_nested_pins.py
 stands in, and shows that every marker lies on such a pin. These are the rows in
 signoff/pending that start with 'tool:', tried again under signoff 1.6d in runs clean_03,
-clean_05, clean_06 and clean_07 with the same result. The global router closes the top
+clean_05, clean_06, clean_07 and clean_08 with the same result. The global router closes the top
 routing layer over a block whose obstructions reach the layer below it, which is why the
 abstract stops at M5.
 
@@ -159,6 +167,9 @@ Icarus Verilog, Python 3 with NumPy, and GNU make.
                           # stage in flow/flow.mk: the partition's routing 14, the
                           # top's routing 11 and ECO 12, the partition's ECO 4, the
                           # mirroring 1; sign-off jobs 4 and 12)
+    make -j 2 signoff RECORD=--record   # the same, and the sign-off writes each
+                          # level's figures into runs/signoff.csv, which the record
+                          # check of every later run compares with
     make handoff          # views of both levels in build/handoff (GDS, LEF, early and
                           # late Liberty by corner, netlists, extraction, SDC), the
                           # timing reports of each level and flat, and the drop maps
