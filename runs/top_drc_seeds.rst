@@ -27,3 +27,19 @@ draws as an empty cell. The rules that stock blocks break too were not
 judged (about 670,000 to 705,000 markers a draw). The overlap between the
 five draws was not counted, so this shows at most 1,025 window runs, not
 every window.
+
+Run clean_08
+============
+
+Seeds 1 and 2 ran again on the final GDS of run clean_08 (same command, -j 3,
+two at a time, after that run had ended), and check_nested_pins read each
+draw's markers::
+
+    seed  seconds  M4.W.3  M4.S.2  check_nested_pins
+    1     2,344    3,160   54      PASS 3,214 markers on nested memory pins
+    2     2,394    1,788   0       PASS 1,788
+
+The counts equal those of the same draws on run clean_07. Seeds 3 and 4 were
+not run on clean_08. Draw 2 also notes that nothing fails under the pending
+row of M4.S.2 in that draw, which holds only for its windows: the sign-off's
+own draw of clean_08 has 20 M4.S.2 markers.

@@ -120,8 +120,9 @@ Open:
   access (run power_01). Its review (Colac-CDEQ Design Review, Section 5) left the gate's
   hold and setup cost at the memories open. The gating is not implemented.
 - The top's DRC deck ran on 205 of the die's 1,024 windows in the sign-off of run
-  clean_08. Four other draws of 205 ran on run clean_07's top, in which every judged
-  marker lies on a nested memory pin (runs top_drc_seed1 to 4), and none on clean_08's.
+  clean_08, and on two other draws of 205 of clean_08's GDS, in which every judged
+  marker lies on a nested memory pin (runs top_drc_seed1 and 2, with the counts of the
+  same draws on run clean_07's top, which also had draws 3 and 4).
   The partition's deck ran on 52 of 256 in each sign-off run and on four other draws of
   52 (runs part_drc_seed1 to 4, all passing) of the partition that clean_08 repeated.
 - The stepped ECO route gains only where its first pass leaves fewer than the router's
