@@ -13,7 +13,7 @@ hardened partition (cdeq_part) sit around a central hub that holds the top's own
 and four profile memories. The function, the registers and the port behaviour are
 given in Colac-CDEQ Specification and Colac-CDEQ Interface. This document gives what
 the chip needs to place, supply, clock, reset, test and time the block, for release
-1.3.
+1.4.
 
 The views handed over for the release are listed in Table 1. They are written from the
 final databases of both levels by the hand-off targets of the Makefile, and the timing
