@@ -144,7 +144,7 @@ inside the partitions as empty cells, without their LEF pins, so the partition's
 on those pins read as 2,916 M4 width and 20 M4 spacing markers; scripts/check_nested_pins.py
 stands in, and shows that every marker lies on such a pin. These are the rows in
 signoff/pending that start with 'tool:', tried again under signoff 1.6d in runs clean_03,
-clean_05, clean_06, clean_07 and clean_08 with the same result. The global router closes the top
+clean_05, clean_06, clean_07, clean_08 and signoff_12 (clean_08's build) with the same result. The global router closes the top
 routing layer over a block whose obstructions reach the layer below it, which is why the
 abstract stops at M5.
 
