@@ -39,6 +39,15 @@ Release 1.3 (commit f3dc8ed, run clean_07), Release 1.2 (commit 70c71b6, run cle
 Release 1.1 (commit a461723, run clean_03) and Release 1.0 (commit 8eaf2e4) came
 before it.
 
+Since release 1.4, commit b96e6d4 changed the bench alone. Run reset_core now ends with
+64 core resets made while no frame is in flight, one for each word of both tap banks,
+each with that word flipped on read. It fails if any 32x46 memory is accessed after
+them or PARITY_STATUS is set. A twiddle whose valid pipeline a reset sets to ones
+passed every run before this check and fails reset_core with it (run verify_04). No
+RTL, constraint or flow file changed, so the layout and sign-off figures below are
+still run clean_08's. The bench, coverage and mutant figures of the new bench
+(verify_04) equal clean_08's. The gate-level bench has not been run with it.
+
 ## RTL freeze
 
 The RTL was frozen at commit 62f1631 (TRANSFORM_WIDTH = 12). Commit f9cc75a changed
@@ -82,7 +91,7 @@ typical-only views and are estimates.
 | Scan | six chains per partition, four in the top, at most about 2,000 flops | 7,617 partition flops on 6 chains, 32,875 flops on 28 chains with the four copies; every chain flushed | tb/scan in clean_08 |
 | Equalization | profile of largest dispersion | -23.9 dB against an ideal compensator at 420 ps/nm | model study |
 | Coverage | 90% of lines and branches | partition 99.7% / 98.0%; top 99.6% / 98.4% | clean_08 |
-| Mutants | 85% of 30 and 70% of 20 in control | partition 96.7% and 90.0%; top 93.3% and 90.0%; seven survivors, none reached by the traces of verify_02 and verify_03 | clean_08, verify_02, verify_03 |
+| Mutants | 85% of 30 and 70% of 20 in control | partition 96.7% and 90.0%; top 93.3% and 90.0%; seven survivors, none reached by the traces of verify_02 and verify_03; the same on the bench of b96e6d4 | clean_08, verify_02, verify_03, verify_04 |
 | Static IR drop | 3% per rail at 1.25 x peak power (partition 0.4%, top 2.0% at peak) | partition 0.329% (VDD) and 0.376% (VSS); top 0.985% (VDD) and 1.126% (VSS); sum 1.88% at 1.25 x peak | clean_08; checks/ir_sum.py |
 | Clock-pin slew | 60 ps at TT | partition 34.4 ps; top 41.1 ps (profile_wdata[7]) | clean_08 |
 | Port skew | 47 ps (5% of the period) | func: partition 14.1 ps; top 15.4 ps (clk), 83.5 ps (axi_aclk, limit 94 ps); shift (limit 500 ps): partition 29.1 ps, top 97.9 ps | clean_08 |
@@ -113,6 +122,9 @@ CI runs `make -j 8 check` in 10 to 15 minutes (15 minutes on a clean clone of co
 
 Open:
 
+- The gate-level bench has not been run on the bench of commit b96e6d4, whose run
+  reset_core has the idle core resets of run verify_04; it needs the routed netlists,
+  which were not rebuilt for it.
 - Power at the peak workload is 347.2 mW against the specification's 295 mW target.
   The plan in the specification's Section 12.7 gates the idle memory clocks by their own
   access and estimates the block at about 317 mW on the kit's memory views, short of the
