@@ -115,7 +115,19 @@ none.
 4 Not run
 =========
 
-The gate-level bench was not run with the new bench. It needs the routed
-netlists, and no layout was built for this run. The layout, the views and the
-sign-off figures of release 1.4 (run clean_08) do not depend on the bench and
-were not rebuilt.
+The sign-off's gatesim group was run with the new bench on the synthesized
+partition of a clean clone of commit 4289702, built by ``make -j 8 check``
+(``signoff run signoff/cdeq_part.toml --only gatesim``, six jobs, 384 s). On
+files.synth, all twelve runs passed from three random starts and from all ones:
+12 of the group's 13 items. Each of the four reset_core runs gave 64 idle
+resets with no access and no parity error. The group failed as a whole on its
+thirteenth item, because that build has no routed partition
+(build/part/final.odb).
+
+The following were not simulated with the new bench:
+
+- the final netlists of either level;
+- the top's synthesized netlist, which needs the partition's timing views.
+
+The layout, the views and the sign-off figures of release 1.4 (run clean_08)
+do not depend on the bench and were not rebuilt.

@@ -46,7 +46,8 @@ them or PARITY_STATUS is set. A twiddle whose valid pipeline a reset sets to one
 passed every run before this check and fails reset_core with it (run verify_04). No
 RTL, constraint or flow file changed, so the layout and sign-off figures below are
 still run clean_08's. The bench, coverage and mutant figures of the new bench
-(verify_04) equal clean_08's. The gate-level bench has not been run with it.
+(verify_04) equal clean_08's. At gate level it has been run only on the partition's
+synthesized netlist.
 
 ## RTL freeze
 
@@ -122,9 +123,11 @@ CI runs `make -j 8 check` in 10 to 15 minutes (15 minutes on a clean clone of co
 
 Open:
 
-- The gate-level bench has not been run on the bench of commit b96e6d4, whose run
-  reset_core has the idle core resets of run verify_04; it needs the routed netlists,
-  which were not rebuilt for it.
+- The bench of commit b96e6d4, whose run reset_core has the idle core resets of run
+  verify_04, has been run at gate level only on the partition's synthesized netlist
+  (all twelve runs from four starts passed). The final netlists of both levels and the
+  top's synthesized netlist were not simulated with it, because no layout was rebuilt
+  for it.
 - Power at the peak workload is 347.2 mW against the specification's 295 mW target.
   The plan in the specification's Section 12.7 gates the idle memory clocks by their own
   access and estimates the block at about 317 mW on the kit's memory views, short of the
